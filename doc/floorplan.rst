@@ -93,9 +93,10 @@ ofifo                R0      East edge, 10 um above the top band-store row
 
 The band store follows the data flow from the video input to the block
 former. The prefilter writes one 64-bit word a cycle into the band being
-filled, and the block former reads the other band through a registered read
-tree that ends at the band store's north-east corner, where the block former
-and the DCT are placed. The rows are 264.6 um apart (191.34 um of macro and a
+filled, and the block former reads the other band through a chain of
+registers, one stage a row, which ends at the band store's north-east corner,
+where the block former and the DCT are placed. Only one 64-bit word crosses
+each row of macros on the way up (runs/route.rst shows why five did not fit). The rows are 264.6 um apart (191.34 um of macro and a
 73.26 um channel, a whole number of rows), and the pins face north into the
 channel above each row, which holds the macro's capture register and its
 address and enable logic. The macro's read leaves about 1.4 ns of the core

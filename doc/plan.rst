@@ -70,7 +70,7 @@ Instance                  Clock       Function
 ``u_vid_rx``              vid_clk     Input registers, timing-code decode and line lock, markers
 ``u_vid_fifo``            both        16-entry asynchronous FIFO with Gray pointers
 ``u_prefilter``           core_clk    Decimation, rounding and packing of eight samples a word
-``u_band_store``          core_clk    Band writer, ten 512x64 macros, registered read tree
+``u_band_store``          core_clk    Band writer, ten 512x64 macros, row-by-row read chain
 ``u_block_former``        core_clk    Segment order and one sample a cycle in block order
 ``u_dct``                 core_clk    8x8 DCT, zig-zag order, activity class
 ``u_coef_buf``            core_clk    Two 512x64 macros as segment ping-pong
@@ -186,6 +186,15 @@ set (this needs a core clock below about 87 MHz). A dropped band does not
 advance the alternation, so the next band tries the same buffer, while band
 numbers keep counting. A vid_reset or a core_reset
 drops the band in progress.
+
+The block former reads one 64-bit word at a time (rd_en, rd_fifth, rd_addr),
+and the word appears on rd_data eight core cycles after rd_en and is held
+until the next word arrives. The read runs through a chain with one stage a
+row of macros. A read of fifth *f* is delayed *f* cycles before it reaches
+macro *f*, and its word then passes the chain stages *f* to 4. Every read
+therefore takes the same time, and only one 64-bit word crosses each row of
+macros on its way to the block former. The block former releases a band four
+cycles after its last read, once the delayed read of fifth 4 has been made.
 
 Block former
 ~~~~~~~~~~~~

@@ -74,26 +74,25 @@ module band_store (
 
     logic [9:0]       write_select;
     logic [9:0]       read_select;
-    logic [8:0]       address [2];
+    logic [8:0]       address [10];
     logic [9:0]       macro_men;
     logic [9:0]       macro_wen;
     logic [9:0]       macro_ren;
     logic [63:0]      write_data;
     logic             write_clk;
 
-    logic             read1_valid;
-    logic             read1_band;
-    logic [2:0]       read1_fifth;
-    logic             read2_valid;
-    logic             read2_band;
-    logic [2:0]       read2_fifth;
-    logic [9:0]       read3_pick;
-    logic             read4_valid;
-    logic             read4_band;
+    logic             request_valid [5];
+    logic             request_band [5];
+    logic [2:0]       request_fifth [5];
+    logic [8:0]       request_addr [5];
+    logic [9:0]       read1_pick;
+    logic [9:0]       read2_pick;
     logic [63:0]      dout [10];
     logic [9:0][63:0] captured;
-    logic [63:0]      band_word [2];
-    logic             read_clk;
+    logic [63:0]      stage [5];
+    logic [4:0]       stage_valid;
+    logic [4:0]       stage_load;
+    logic [4:0]       stage_clk;
 
     logic             drop_sys;
 
@@ -213,28 +212,57 @@ module band_store (
     assign write_line    = 3'(line_count - 4'd1);
     assign write_address = {write_unit, write_line};
 
+    // Delay each read by its row's number of cycles. A read of row r
+    // reaches its macro r cycles late and passes 4 - r chain stages, so every
+    // read returns after the same latency while the read data cross each row
+    // of macros as one 64-bit word.
+    assign request_valid[0] = rd_en;
+    assign request_band[0]  = read_band;
+    assign request_fifth[0] = rd_fifth;
+    assign request_addr[0]  = rd_addr;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int row = 1; row < 5; row++) begin
+                request_valid[row] <= 1'b0;
+                request_band[row]  <= 1'b0;
+                request_fifth[row] <= '0;
+                request_addr[row]  <= '0;
+            end
+        end else begin
+            for (int row = 1; row < 5; row++) begin
+                request_valid[row] <= request_valid[row - 1];
+                request_band[row]  <= request_band[row - 1];
+                request_fifth[row] <= request_fifth[row - 1];
+                request_addr[row]  <= request_addr[row - 1];
+            end
+        end
+    end
+
     // Decode the macro of each access
     always_comb begin
         for (int k = 0; k < 10; k++) begin
             write_select[k] = write_now && write_band == (k >= 5) && write_fifth == 3'(k % 5);
-            read_select[k]  = rd_en && read_band == (k >= 5) && rd_fifth == 3'(k % 5);
+            read_select[k]  = request_valid[k % 5] && request_band[k % 5] == (k >= 5) && request_fifth[k % 5] == 3'(k % 5);
         end
     end
 
     // Register macro inputs next to the macros
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            address[0] <= '0;
-            address[1] <= '0;
-            macro_men  <= '0;
-            macro_wen  <= '0;
-            macro_ren  <= '0;
+            for (int k = 0; k < 10; k++) begin
+                address[k] <= '0;
+            end
+            macro_men <= '0;
+            macro_wen <= '0;
+            macro_ren <= '0;
         end else begin
-            address[0] <= |write_select[4:0] ? write_address : rd_addr;
-            address[1] <= |write_select[9:5] ? write_address : rd_addr;
-            macro_men  <= write_select | read_select;
-            macro_wen  <= write_select;
-            macro_ren  <= read_select;
+            for (int k = 0; k < 10; k++) begin
+                address[k] <= write_select[k] ? write_address : request_addr[k % 5];
+            end
+            macro_men <= write_select | read_select;
+            macro_wen <= write_select;
+            macro_ren <= read_select;
         end
     end
 
@@ -276,7 +304,7 @@ module band_store (
         .men       (macro_men[1]),
         .wen       (macro_wen[1]),
         .ren       (macro_ren[1]),
-        .addr      (address[0]),
+        .addr      (address[1]),
         .din       (write_data),
         .dout      (dout[1]),
         .bist_en   (bist_en),
@@ -292,7 +320,7 @@ module band_store (
         .men       (macro_men[2]),
         .wen       (macro_wen[2]),
         .ren       (macro_ren[2]),
-        .addr      (address[0]),
+        .addr      (address[2]),
         .din       (write_data),
         .dout      (dout[2]),
         .bist_en   (bist_en),
@@ -308,7 +336,7 @@ module band_store (
         .men       (macro_men[3]),
         .wen       (macro_wen[3]),
         .ren       (macro_ren[3]),
-        .addr      (address[0]),
+        .addr      (address[3]),
         .din       (write_data),
         .dout      (dout[3]),
         .bist_en   (bist_en),
@@ -324,7 +352,7 @@ module band_store (
         .men       (macro_men[4]),
         .wen       (macro_wen[4]),
         .ren       (macro_ren[4]),
-        .addr      (address[0]),
+        .addr      (address[4]),
         .din       (write_data),
         .dout      (dout[4]),
         .bist_en   (bist_en),
@@ -341,7 +369,7 @@ module band_store (
         .men       (macro_men[5]),
         .wen       (macro_wen[5]),
         .ren       (macro_ren[5]),
-        .addr      (address[1]),
+        .addr      (address[5]),
         .din       (write_data),
         .dout      (dout[5]),
         .bist_en   (bist_en),
@@ -357,7 +385,7 @@ module band_store (
         .men       (macro_men[6]),
         .wen       (macro_wen[6]),
         .ren       (macro_ren[6]),
-        .addr      (address[1]),
+        .addr      (address[6]),
         .din       (write_data),
         .dout      (dout[6]),
         .bist_en   (bist_en),
@@ -373,7 +401,7 @@ module band_store (
         .men       (macro_men[7]),
         .wen       (macro_wen[7]),
         .ren       (macro_ren[7]),
-        .addr      (address[1]),
+        .addr      (address[7]),
         .din       (write_data),
         .dout      (dout[7]),
         .bist_en   (bist_en),
@@ -389,7 +417,7 @@ module band_store (
         .men       (macro_men[8]),
         .wen       (macro_wen[8]),
         .ren       (macro_ren[8]),
-        .addr      (address[1]),
+        .addr      (address[8]),
         .din       (write_data),
         .dout      (dout[8]),
         .bist_en   (bist_en),
@@ -405,7 +433,7 @@ module band_store (
         .men       (macro_men[9]),
         .wen       (macro_wen[9]),
         .ren       (macro_ren[9]),
-        .addr      (address[1]),
+        .addr      (address[9]),
         .din       (write_data),
         .dout      (dout[9]),
         .bist_en   (bist_en),
@@ -435,79 +463,60 @@ module band_store (
         assign bist_error[k] = captured[k] != {64{bist_expect}};
     end
 
-    // Follow reads down the tree
+    // Follow each macro read to its capture register
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read1_valid <= 1'b0;
-            read1_band  <= 1'b0;
-            read1_fifth <= '0;
-            read2_valid <= 1'b0;
-            read2_band  <= 1'b0;
-            read2_fifth <= '0;
-            read3_pick  <= '0;
-            read4_valid <= 1'b0;
-            read4_band  <= 1'b0;
+            read1_pick <= '0;
+            read2_pick <= '0;
         end else begin
-            read1_valid <= rd_en;
-            read1_band  <= read_band;
-            read1_fifth <= rd_fifth;
-            read2_valid <= read1_valid;
-            read2_band  <= read1_band;
-            read2_fifth <= read1_fifth;
-            for (int k = 0; k < 10; k++) begin
-                read3_pick[k] <= read2_valid && {read2_band, read2_fifth} == 4'(k / 5 * 8 + k % 5);
-            end
-            read4_valid <= |read3_pick;
-            read4_band  <= |read3_pick[9:5];
+            read1_pick <= macro_ren;
+            read2_pick <= read1_pick;
         end
     end
 
-    // Select the fifth within each band
-    for (genvar band = 0; band < 2; band++) begin : g_band
-        logic        gated_clk;
-        logic [63:0] word;
-        logic [63:0] picked;
+    // Pass the word up the chain, row 0 first. Stage r takes row r's
+    // captured word or the word of stage r - 1, and holds it otherwise.
+    for (genvar row = 0; row < 5; row++) begin : g_stage
+        logic        picked;
+        logic [63:0] next_word;
+
+        assign picked = read2_pick[row] || read2_pick[row + 5];
+
+        if (row == 0) begin : g_first
+            assign stage_load[row] = picked;
+            assign next_word       = read2_pick[row + 5] ? captured[row + 5] : captured[row];
+        end else begin : g_next
+            assign stage_load[row] = picked || stage_valid[row - 1];
+            assign next_word       = read2_pick[row + 5] ? captured[row + 5]
+                                   : read2_pick[row]     ? captured[row]
+                                   : stage[row - 1];
+        end
 
         clk_gate u_gate (
             .clk         (clk),
-            .enable      (|read3_pick[5 * band +: 5]),
+            .enable      (stage_load[row]),
             .test_enable (scan_en),
-            .gclk        (gated_clk)
+            .gclk        (stage_clk[row])
         );
 
-        always_comb begin
-            picked = '0;
-            for (int fifth = 0; fifth < 5; fifth++) begin
-                picked = picked | (captured[5 * band + fifth] & {64{read3_pick[5 * band + fifth]}});
-            end
-        end
-
-        always_ff @(posedge gated_clk or negedge rst_n) begin
+        always_ff @(posedge stage_clk[row] or negedge rst_n) begin
             if (!rst_n) begin
-                word <= '0;
+                stage[row] <= '0;
             end else begin
-                word <= picked;
+                stage[row] <= next_word;
             end
         end
-
-        assign band_word[band] = word;
     end
 
-    // Select the band and hold the word until the next read
-    clk_gate u_read_gate (
-        .clk         (clk),
-        .enable      (read4_valid),
-        .test_enable (scan_en),
-        .gclk        (read_clk)
-    );
-
-    always_ff @(posedge read_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            rd_data <= '0;
+            stage_valid <= '0;
         end else begin
-            rd_data <= band_word[read4_band];
+            stage_valid <= stage_load;
         end
     end
+
+    assign rd_data = stage[4];
 
     // Bring band_drop into ring node
     sync_2ff #(

@@ -23,9 +23,9 @@ module block_former (
 
     localparam logic [10:0] LAST_SLOT    = 11'd1649;
     localparam logic [10:0] READ_SLOTS   = 11'd1600;
-    localparam logic [10:0] RELEASE_SLOT = 11'd1593;
-    localparam logic [10:0] FIRST_OUT    = 11'd6;
-    localparam logic [10:0] LAST_OUT     = 11'd1605;
+    localparam logic [10:0] RELEASE_SLOT = 11'd1597;
+    localparam logic [10:0] FIRST_OUT    = 11'd9;
+    localparam logic [10:0] LAST_OUT     = 11'd1608;
 
     logic        running;
     logic [10:0] slot;

@@ -145,6 +145,7 @@ module dct (
     logic signed [14:0] row_term [8];
     logic signed [14:0] row_pick [8];
     logic [5:0]         row_product_index;
+    logic               row_product_first;
     logic [1:0]         row_product_block;
 
     assign row_multiple[0] = shift_sample * 14'sd12;
@@ -174,9 +175,11 @@ module dct (
                 row_term[u] <= '0;
             end
             row_product_index <= '0;
+            row_product_first <= 1'b0;
             row_product_block <= '0;
         end else begin
             row_product_valid <= shift_valid;
+            row_product_first <= shift_index[2:0] == 3'd0;
             for (int u = 0; u < 8; u++) begin
                 row_term[u] <= row_pick[u];
             end
@@ -205,7 +208,7 @@ module dct (
         end else begin
             if (row_product_valid) begin
                 for (int u = 0; u < 8; u++) begin
-                    row_sum[u] <= (row_column == 3'd0 ? 17'sd64 : row_sum[u]) + 17'(row_term[u]);
+                    row_sum[u] <= (row_product_first ? 17'sd64 : row_sum[u]) + 17'(row_term[u]);
                 end
             end
             row_done       <= row_product_valid && row_column == 3'd7;
@@ -290,6 +293,7 @@ module dct (
     logic signed [16:0] column_term [8];
     logic signed [16:0] column_pick [8];
     logic [5:0]         column_product_index;
+    logic               column_product_first;
     logic [1:0]         column_product_block;
 
     assign column_multiple[0] = read_value * 16'sd12;
@@ -319,9 +323,11 @@ module dct (
                 column_term[v] <= '0;
             end
             column_product_index <= '0;
+            column_product_first <= 1'b0;
             column_product_block <= '0;
         end else begin
             column_product_valid <= read_valid;
+            column_product_first <= read_index[2:0] == 3'd0;
             for (int v = 0; v < 8; v++) begin
                 column_term[v] <= column_pick[v];
             end
@@ -351,7 +357,7 @@ module dct (
         end else begin
             if (column_product_valid) begin
                 for (int v = 0; v < 8; v++) begin
-                    column_sum[v] <= (column_row == 3'd0 ? 18'sd64 : column_sum[v]) + 18'(column_term[v]);
+                    column_sum[v] <= (column_product_first ? 18'sd64 : column_sum[v]) + 18'(column_term[v]);
                 end
             end
             column_done        <= column_product_valid && column_row == 3'd7;
