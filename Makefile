@@ -22,7 +22,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 PYROAD   = openroad -no_splash -threads $(THREADS) -python -exit
 RUN      = mkdir -p $(LOG_DIR) $(REPORT_DIR) && /usr/bin/time -f "$@: %e s, %M kB" -a -o $(REPORT_DIR)/runtime.txt
 
-.PHONY: all synth floorplan place cts route ci-flow check-floorplan early image clean-place clean-floorplan clean
+.PHONY: all synth floorplan place cts route groute-probe ci-flow check-floorplan early image clean-place clean-floorplan clean
 
 all: place
 
@@ -64,14 +64,23 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_2_stitch.odb flow/place_detail.tcl $(FU
 	test -s $@
 
 # Clock tree
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/clock_trunk.tcl
 	$(RUN) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log
 	test -s $@
 
-# Routing
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb flow/route.tcl
-	$(RUN) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOG_DIR)/5_route.log
+# Routing: diodes at the macros, global route and repair, then detailed route
+$(BUILD_DIR)/5_1_groute.odb: $(BUILD_DIR)/4_cts.odb flow/groute.tcl
+	$(RUN) $(OPENROAD) flow/groute.tcl > $(LOG_DIR)/5_1_groute.log 2>&1 || (tail -20 $(LOG_DIR)/5_1_groute.log; false)
 	test -s $@
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_1_groute.odb flow/droute.tcl flow/clock_trunk.tcl
+	$(RUN) $(OPENROAD) flow/droute.tcl > $(LOG_DIR)/5_2_droute.log 2>&1 || (tail -20 $(LOG_DIR)/5_2_droute.log; false)
+	test -s $@
+
+# Global routing that finishes despite overflow, to map the congestion
+groute-probe: $(BUILD_DIR)/4_cts.odb
+	mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	GRT_ALLOW_CONGESTION=1 GRT_ITERATIONS=$(PROBE_ITERATIONS) $(OPENROAD) flow/groute.tcl > $(LOG_DIR)/5_1_probe.log 2>&1
 
 # Checks run in CI on the placed database
 CHECK_DB ?= $(BUILD_DIR)/3_place.odb
@@ -126,3 +135,4 @@ function:
 
 # The test command of CI
 ci: model-check function ci-flow check-scan check-reset
+include checks/signoff.mk

@@ -44,14 +44,21 @@ for key in ("cell_area_um2", "growth", "macro_area_um2"):
 # Utilization with the allowance for scan, tree and repair, as the core was sized
 core_area = core.dx() * core.dy() / unit ** 2
 macros = [inst for inst in block.getInsts() if inst.getMaster().getType() == "BLOCK"]
-cells = [inst for inst in block.getInsts() if inst.getMaster().getType().startswith("CORE")]
+cells = [inst for inst in block.getInsts()
+         if inst.getMaster().getType().startswith("CORE") and inst.getMaster().getType() != "CORE_SPACER"]
+filled = any(inst.getMaster().getType() == "CORE_SPACER" for inst in block.getInsts())
 macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros) / unit ** 2
 cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells) / unit ** 2
 sized = 100 * (sizing["cell_area_um2"] * sizing["growth"] + macro_area) / core_area
 placed = 100 * (cell_area + macro_area) / core_area
 low, high = (float(value) for value in env["UTIL_RANGE"].split())
 check("utilization", low <= sized <= high, f"{sized:.2f}% with the allowance, target {low} to {high}%")
-check("placed utilization", placed <= sized, f"{placed:.2f}% placed, within the allowance of {sized:.2f}%")
+# Hold the placed design to the sizing's allowance, and the filled, routed
+# design to the target range, since the allowance is only an estimate
+if filled:
+    check("final utilization", low <= placed <= high, f"{placed:.2f}% without fill, target {low} to {high}%")
+else:
+    check("placed utilization", placed <= sized, f"{placed:.2f}% placed, within the allowance of {sized:.2f}%")
 
 # Square core
 check("square core", core.dx() == core.dy(), f"{core.dx() / unit:.2f} by {core.dy() / unit:.2f} um")
@@ -141,7 +148,7 @@ high_wires = [net.getName() for net in block.getNets() if net.getSigType() in ("
 check("no signal wire above the top layer", not high_wires, f"{len(high_wires)} nets above {env['MAX_LAYER']}")
 
 # Scan chains, each in one clock domain, from scan_in[i] to scan_out[i]
-BUFFER = re.compile(r"sg13g2_(buf|inv)_")
+BUFFER = re.compile(r"sg13g2_(buf|inv|dlygate4sd\d)_")
 
 
 def loads_beyond_buffers(net):

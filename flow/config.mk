@@ -16,6 +16,15 @@ export SLOW_LIBS    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                       $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
                       $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
                       $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+export TYP_LIBS     = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                      $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                      $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+                      $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+# The SRAMs have no -40 C view, so their fast view is the one at -55 C
+export FAST_LIBS    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                      $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                      $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+                      $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 export RC_FILE      = $(PLATFORM_DIR)/setRC.tcl
 
 # Cells kept out of synthesis and repair. The pads would otherwise serve as
@@ -91,8 +100,9 @@ export MACRO_PITCH_UM   = 30.0
 
 # Routing layers for signals and clocks. Metal1 carries the cells' pins and
 # rails only.
-export MIN_LAYER = Metal2
-export MAX_LAYER = Metal5
+export MIN_LAYER       = Metal2
+export MAX_LAYER       = Metal5
+export CLOCK_MIN_LAYER = Metal4
 
 # Placement
 export PLACE_DENSITY = 0.60
@@ -103,10 +113,15 @@ export CTS_BUFFERS          = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUFFER      = sg13g2_buf_16
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUFFER_DISTANCE  = 100
+export CTS_BUFFER_DISTANCE  = 200
 export HOLD_MARGIN          = 0.05
 
 # Routing
+export DIODE_CELL           = sg13g2_antennanp
+export DIODE_PIN            = A
+export GRT_ITERATIONS       = 50
+export GRT_ALLOW_CONGESTION = 0
+export PROBE_ITERATIONS     = 5
 export GRT_ADJUST_METAL2 = 0.65
 export GRT_ADJUST_METAL3 = 0.5
 export GRT_ADJUST_UPPER  = 0.15

@@ -5,6 +5,35 @@ load_design $build/3_place.odb
 read_constraints $::env(FUNC_SDC)
 estimate_parasitics -placement
 
+# Buffer each clock pad's core-side output at the core edge next to the pad.
+# The pad's driver is weak, and without this it drives the long wire to the
+# tree's root with over 1 ns of slew at the slow corner.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set pad_buffer [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+foreach clock {core_clk vid_clk sys_clk} {
+    set pin [[$block findInst pad_$clock] findITerm p2c]
+    set net [$pin getNet]
+    set tree [odb::dbNet_create $block ${clock}_pad]
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+            $load disconnect
+            $load connect $tree
+        }
+    }
+    set buffer [odb::dbInst_create $block $pad_buffer ${clock}_pad_buffer]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $tree
+    set box [$pin getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$pad_buffer getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$pad_buffer getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # Build a tree from each clock pad. The Liberty fanout limit of 8 holds on
 # clock nets too, so clusters take at most 8 sinks.
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
@@ -12,46 +41,49 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -repair_clock_nets
 
-# Route the core clock trunk at twice the minimum width and spacing, from
-# the pad down to the nets that drive the leaf buffers
+# Route the core clock trunk at twice the minimum width and spacing
+source flow/clock_trunk.tcl
 create_ndr -name clock_trunk -width {Metal1:Metal5 *2} -spacing {Metal1:Metal5 *2}
-set block [ord::get_db_block]
-set queue [list [[[$block findInst pad_core_clk] findITerm p2c] getNet]]
-set trunk {}
-while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set leaf 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[regexp {^sg13g2_(buf|inv|s?lgcp)_} [[$inst getMaster] getName]]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend queue [$output getNet]
-                }
-            }
-        } else {
-            set leaf 1
-        }
-    }
-    if {!$leaf} {
-        lappend trunk [$net getName]
-    }
-}
+set trunk [core_clock_trunk]
 foreach net $trunk {
-    assign_ndr -ndr clock_trunk -net $net
+    assign_ndr -ndr clock_trunk -net [$net getName]
 }
 puts "core clock trunk: [llength $trunk] nets at twice the minimum width"
 
-# Time with propagated clocks and repair
+# Drive each SRAM clock pin from the strongest buffer, since the pin
+# allows only 0.38 ns of slew at the slow corner
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "CLOCK" && ![regexp {_CLK$} [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach driver [$net getITerms] {
+            set cell [[$driver getInst] getMaster]
+            if {[$driver isOutputSignal] && [regexp {^sg13g2_buf_} [$cell getName]]} {
+                [$driver getInst] swapMaster [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+            }
+        }
+    }
+}
+
+# Time with propagated clocks and repair, setup again after hold
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 estimate_parasitics -placement
+repair_design
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_connect
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -sequence "unbuffer,sizeup,swap" -skip_pin_swap
 
 # Legalize
 global_connect

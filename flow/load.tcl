@@ -3,16 +3,24 @@
 set build $::env(BUILD_DIR)
 set reports $::env(REPORT_DIR)
 
-# Read the slow corner
+# Read the slow and fast corners, so that repairs see setup and hold at once
+define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
-    read_liberty $lib
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
 }
 
 proc load_design {database} {
     read_db $database
     source $::env(RC_FILE)
     set_dont_use $::env(DONT_USE)
-    set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_LAYER)-$::env(MAX_LAYER)
+
+    # Route clocks on Metal4 and Metal5, which have a quarter of the lower
+    # layers' resistance, and estimate clock wires on Metal4 to match
+    set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
+    set_wire_rc -clock -layer $::env(CLOCK_MIN_LAYER)
 }
 
 # Read constraints and stop on any warning, so that a name that matches

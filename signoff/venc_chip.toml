@@ -4,10 +4,14 @@ design = "design.json"
 # Flat level of 33,000 cells, 13 macros and 80 pads
 patience = 4
 
+# The flow's build folder; another can be given with -D build=PATH
+[vars]
+build = "build/venc_chip"
+
 [files]
-synth = "build/venc_chip/1_synth.v"
-odb = "build/venc_chip/6_final.odb"
-gds = "build/venc_chip/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # Pad ring Liberty at each corner
 [[corner]]

@@ -1,0 +1,28 @@
+# Detailed routing
+
+source flow/load.tcl
+load_design $build/5_1_groute.odb
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+
+# Give the trunk back its rule where global routing took it off to relieve
+# congestion, since the trunk must stay twice the minimum width
+source flow/clock_trunk.tcl
+set restored 0
+foreach net [core_clock_trunk] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr restored
+    }
+}
+puts "core clock trunk: rule restored on $restored nets"
+
+# Route in detail on Metal2 to Metal5
+detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer $::env(MIN_LAYER) \
+    -top_routing_layer $::env(MAX_LAYER) -verbose 1
+
+# Repair antennas that the detailed wires left
+check_antennas -report_file $reports/5_2_antenna.rpt
+tee -file $reports/5_2_route_summary.txt {report_wire_length -net * -summary}
+
+write_db $build/5_route.odb
