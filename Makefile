@@ -68,13 +68,27 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/clock_trunk.t
 	$(RUN) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log
 	test -s $@
 
-# Routing: diodes at the macros, global route and repair, then detailed route
+# Routing: diodes at the macros, global route and repair, a new global route
+# with antenna repair and fill, detailed route, then a timing ECO on the
+# extracted routes
 $(BUILD_DIR)/5_1_groute.odb: $(BUILD_DIR)/4_cts.odb flow/groute.tcl
 	$(RUN) $(OPENROAD) flow/groute.tcl > $(LOG_DIR)/5_1_groute.log 2>&1 || (tail -20 $(LOG_DIR)/5_1_groute.log; false)
 	test -s $@
 
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_1_groute.odb flow/droute.tcl flow/clock_trunk.tcl
-	$(RUN) $(OPENROAD) flow/droute.tcl > $(LOG_DIR)/5_2_droute.log 2>&1 || (tail -20 $(LOG_DIR)/5_2_droute.log; false)
+$(BUILD_DIR)/5_2_antenna.odb: $(BUILD_DIR)/5_1_groute.odb flow/antenna.tcl
+	$(RUN) $(OPENROAD) flow/antenna.tcl > $(LOG_DIR)/5_2_antenna.log 2>&1 || (tail -20 $(LOG_DIR)/5_2_antenna.log; false)
+	test -s $@
+
+$(BUILD_DIR)/5_3_droute.odb: $(BUILD_DIR)/5_2_antenna.odb flow/droute.tcl flow/clock_trunk.tcl
+	$(RUN) $(OPENROAD) flow/droute.tcl > $(LOG_DIR)/5_3_droute.log 2>&1 || (tail -20 $(LOG_DIR)/5_3_droute.log; false)
+	test -s $@
+
+$(BUILD_DIR)/5_3_droute_slow.spef: $(BUILD_DIR)/5_3_droute.odb flow/extract.tcl
+	$(RUN) $(OPENROAD) flow/extract.tcl > $(LOG_DIR)/5_3_extract.log 2>&1 || (tail -20 $(LOG_DIR)/5_3_extract.log; false)
+	test -s $@
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_3_droute_slow.spef flow/eco.tcl
+	$(RUN) $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/5_4_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_4_eco.log; false)
 	test -s $@
 
 # Global routing that finishes despite overflow, to map the congestion

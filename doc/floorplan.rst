@@ -21,22 +21,22 @@ repair are taken as 18% of the cell area after scan (``REPAIR_GROWTH`` in
 63 sites of 0.48 um and 8 rows of 3.78 um, so that the core stays exactly
 square once the rows are cut.
 
-The figures below are from the synthesis with NUM_CAND at 12.
+The figures below are from the synthesis of commit c3354bc with NUM_CAND at 12.
 
 =====================================  ==============  ===================================================
 Quantity                               Value           Derivation
 =====================================  ==============  ===================================================
-Standard cells after synthesis         654,487 um2     ABC's buffers removed
-Growth from scan flip-flops            113,509 um2     7,820 flip-flops at the area of their scan twins
-Standard cells at the end              906,235 um2     plus 18% for the clock tree and repair
+Standard cells after synthesis         677,566 um2     ABC's buffers removed
+Growth from scan flip-flops            118,792 um2     8,184 flip-flops at the area of their scan twins
+Standard cells at the end              939,703 um2     plus 18% for the clock tree and repair
 Macros                                 1,897,495 um2   12 x 784.48 x 191.34 um and 702.83 x 136.97 um
-Core area                              5.29 mm2        (906,235 + 1,897,495) / 0.53
-Core side                              2,298.24 um     square root, rounded to 30.24 um
+Core area                              5.35 mm2        (939,703 + 1,897,495) / 0.53
+Core side                              2,328.48 um     square root, rounded to 30.24 um
 Core to pad cell                       60 um           room for the power ring
 Pad cell, bond pad, seal-ring margin   180, 70, 70 um  kit pad height, bond pad outside the cell
-Die side                               3,061.80 um     2,298.24 + 2 x 381.78 (the core origin on the row grid)
-Pad row                                2,421.80 um     die side less 2 x (70 + 70 + 180)
-Pad pitch                              121.1 um        20 pads a side
+Die side                               3,092.04 um     2,328.48 + 2 x 381.78 (the core origin on the row grid)
+Pad row                                2,452.04 um     die side less 2 x (70 + 70 + 180)
+Pad pitch                              122.6 um        20 pads a side
 =====================================  ==============  ===================================================
 
 The allowance is checked at placement: the cells then placed, with scan and
@@ -114,7 +114,7 @@ sit on the north edge above both, with their pins facing south. cb0 is placed
 west of cb1, which leaves the north-west corner to the video input, the video
 FIFO and the prefilter. The output FIFO is 702.83 um wide and does not fit
 beside the band store's 1,689 um (two columns, their gap and the strip) in a
-2,298 um core, so it sits on the east edge above the band-store rows. Its
+2,328 um core, so it sits on the east edge above the band-store rows. Its
 pins face south towards the packer and the sync-block formatter, which sit
 between it and the output pads.
 
@@ -164,17 +164,31 @@ The band store lies against the south core edge, so every south pad reaches
 the core through the 60 um gap between pads and core, where Metal2 to Metal5
 are free of supply wires.
 
-The trees are built by ``clock_tree_synthesis`` (``flow/cts.tcl``) with
-sg13g2_buf_4, _8 and _16, a buffer at least every 100 um, and clusters of at
-most 8 sinks within 60 um, since the Liberty fanout limit of 8 holds on clock
-nets too. Every net of the core clock from the pad down to the nets that
-drive the leaf buffers then gets the non-default rule ``clock_trunk``, twice
-the minimum width and spacing on Metal1 to Metal5. The SRAMs take their clock
-from the macro branch of each tree, which reaches them ahead of their capture
-registers, as the read path needs.
+Each clock pad's core-side output is first buffered by an sg13g2_buf_16
+placed at the core edge next to the pad, because the pad's own driver is weak
+and would otherwise drive the long wire to the tree's root with over 1 ns of
+slew. The trees are then built by ``clock_tree_synthesis``
+(``flow/cts.tcl``) with sg13g2_buf_4, _8 and _16, a buffer at least every
+200 um, and clusters of at most 8 sinks within 60 um, since the Liberty
+fanout limit of 8 holds on clock nets too. Clocks are routed on Metal4 and
+Metal5, whose resistance is a quarter of Metal2's, and the tree stage
+estimates clock wires on Metal4 to match (runs/route.rst shows the latency
+that the lower layers cost).
+
+The core clock trunk runs from the pad down to the level above the leaf
+buffers. A clock net's height is one more than the highest of the nets that
+its buffers and clock gates drive, and 0 for a net that drives registers
+only, so the trunk is every net of height 2 or more (``flow/clock_trunk.tcl``).
+These nets get the non-default rule ``clock_trunk``, twice the minimum width
+and spacing. Global routing works without the rule, which otherwise stops
+its incremental routing during repair, and the detailed routing stage puts it
+back before it routes. The SRAMs take their clock from the macro branch of
+each tree, driven by an sg13g2_buf_16 because their clock pins allow only
+0.38 ns of slew. It reaches them ahead of their capture registers, as the
+read path needs.
 
 The pad-to-pin insertion must stay within 3.5 ns for every clock. It includes
-about 1.3 ns through the input pad at the slow corner.
+about 0.6 ns through the input pad and its buffer at the slow corner.
 
 Scan
 ----

@@ -115,6 +115,7 @@ export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUFFER_DISTANCE  = 200
 export HOLD_MARGIN          = 0.05
+export ECO_HOLD_MARGIN      = 0.02
 
 # Routing
 export DIODE_CELL           = sg13g2_antennanp

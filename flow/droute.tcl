@@ -1,7 +1,7 @@
 # Detailed routing
 
 source flow/load.tcl
-load_design $build/5_1_groute.odb
+load_design $build/5_2_antenna.odb
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 
@@ -18,11 +18,11 @@ foreach net [core_clock_trunk] {
 puts "core clock trunk: rule restored on $restored nets"
 
 # Route in detail on Metal2 to Metal5
-detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer $::env(MIN_LAYER) \
+detailed_route -output_drc $reports/5_3_route_drc.rpt -bottom_routing_layer $::env(MIN_LAYER) \
     -top_routing_layer $::env(MAX_LAYER) -verbose 1
 
 # Repair antennas that the detailed wires left
-check_antennas -report_file $reports/5_2_antenna.rpt
-tee -file $reports/5_2_route_summary.txt {report_wire_length -net * -summary}
+check_antennas -report_file $reports/5_3_antenna.rpt
+tee -file $reports/5_3_route_summary.txt {report_wire_length -net * -summary}
 
-write_db $build/5_route.odb
+write_db $build/5_3_droute.odb

@@ -89,28 +89,12 @@ tee -file $reports/5_1_groute_before.txt {report_wns -digits 3}
 tee -append -file $reports/5_1_groute_before.txt {report_tns -digits 3}
 tee -append -file $reports/5_1_groute_before.txt {report_worst_slack -min -digits 3}
 tee -append -file $reports/5_1_groute_before.txt {report_checks -path_delay max -group_path_count 5 -fields {cap slew fanout} -digits 3}
-global_route -start_incremental
 repair_design
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 
-# Repair antennas with diodes
-repair_antennas -iterations 5 -ratio_margin 20
-
-# Fill the rows before detailed routing, without decap cells
-detailed_placement
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+# Keep the repaired placement. The next stage routes it again in a session
+# of its own, because a second global route in one session counts the first
+# route's usage too (GRT-0116).
 write_db $build/5_1_groute.odb
-
-# Report timing on global-route parasitics
-estimate_parasitics -global_routing
-tee -file $reports/5_1_groute_timing.txt {report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3}
-tee -append -file $reports/5_1_groute_timing.txt {report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3}
-tee -file $reports/5_1_groute_summary.txt {report_wns -digits 3}
-tee -append -file $reports/5_1_groute_summary.txt {report_tns -digits 3}
-tee -append -file $reports/5_1_groute_summary.txt {report_worst_slack -min -digits 3}
-tee -append -file $reports/5_1_groute_summary.txt {report_design_area}

@@ -16,6 +16,9 @@ cts_dct                12        cts        -0.047       -0.141    +0.033    not
 route_probe            12        groute     not timed    n/a       n/a       see rst   n/a    654,881         route.rst
 cts_final              12        cts        -0.198       -0.736    +0.064    not run   n/a    see record      cts.rst
 route_probe2           12        groute     not timed    n/a       n/a       see rst   n/a    see record      route.rst
+route_probe3           12        groute     not timed    n/a       n/a       4,992     n/a    see record      route.rst
+groute_a               12        groute     -0.070       n/a       -0.909    0         n/a    see record      route.rst
+fence                  12        cts        -1.064       -8.190    -0.078    stopped   n/a    see record      route.rst
 =====================  ========  =========  ===========  ========  ========  ========  =====  ==============  ====================
 
 The placed runs report WNS as 0.000 when no path fails; the worst slack of

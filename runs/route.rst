@@ -72,14 +72,101 @@ one place, so 320 bits a band climb straight over the macros. The move of the
 compare is kept, because it still takes 640 long wires away from ``u_mbist``,
 but it was not the cause.
 
-Planned changes, not yet made:
+The read tree was then chained (next section). The routing blockages over
+the macros were not added, because the tiles there have no capacity anyway.
 
-* Chain the read tree through the column gap, one registered 64-bit stage a
-  row, so that 64 bits and not 320 cross each row of macros.
-* Keep the global router off zero-capacity tiles over the macros by routing
-  blockages that match the macro outlines on Metal2 to Metal4.
+route_probe3
+------------
 
-The next run should be judged at global routing again, with the read tree
-chained.
+The band store now reads through a chain of registers, one stage a row of
+macros, so that one 64-bit word crosses each row (commit c3354bc). The same
+probe on its clock-tree database, with the trunk's rule taken off, overflowed
+by 4,992 instead of 12,273 (route_probe3/congestion.txt). Nearly all of it
+(4,718) still lay in zero-capacity tiles over the band store, crossed by the
+chain's stages (``stage``), the delayed read addresses (``request_addr``) and
+the stage multiplexers, whose cells the placer had put straight above one
+another across the macros.
 
-Not run: detailed routing, antenna repair, fill, extraction, GDS.
+groute_a
+--------
+
+The whole global routing stage (flow/groute.tcl) on the same database, with
+the trunk's double-width rule on 871 nets and 50 congestion iterations,
+converged to no overflow at all in 8 minutes (groute_a/congestion.txt)::
+
+    Total          3895598        593604           15.24%             0 /  0 /  0
+    wns max -4.522
+    tns max -657.244
+    worst slack min -0.909
+
+So five iterations had not been enough to judge the chained read tree, and
+the router finds room for the chain around the macros. The price is timing:
+on global-route parasitics the setup slack fell from 0.0 to -4.5 ns. Repair
+brought setup to -0.070 ns, but hold repair on 1,244 endpoints had not ended
+its first pass after 40 minutes, and the stage then stopped in incremental
+routing on a clock net::
+
+    [ERROR GRT-0183] Net clknet_1_0_1_core_clk_core_regs: heap underflow during 3D maze routing.
+
+The global routing stage now takes every non-default rule off before it
+routes, and the detailed routing stage gives the trunk its rule back.
+
+Fenced read chain
+-----------------
+
+To keep the chain off the macros, each stage was fenced (an exclusive region)
+east of the band store's east column, in its row's channel, so that the chain
+would climb where every track is free. It made things worse. The capture
+registers were pulled away from the macro pins (DOUT loads of 0.07 pF against
+the 0.06 pF limit), the clock tree gave each fenced stage a buffer with 16
+loads, setup after the tree fell to -1.06 ns, and global routing took 26
+iterations without converging before it was stopped. The fence is not used.
+
+Clock tree under global routing
+-------------------------------
+
+With the fence gone, the next runs built the tree with the SRAM clock pins
+driven by the strongest buffer and setup repaired again after hold, and then
+with each clock pad buffered at the core edge (run f). Both met setup after
+the tree on estimated parasitics, and both routed globally without overflow
+in 21 to 36 iterations. Yet their setup slack on global-route parasitics was
+-4.8 and -5.9 ns, and the worst paths began at registers whose clock arrived
+over 4 ns after the pad. The tree's latency, read on the global routes of run
+f, was far from what the tree stage had estimated:
+
+===============================  =================  ==================
+core_clk latency, slow corner    Tree stage         Global routes
+===============================  =================  ==================
+Earliest pin (an SRAM)           0.63 ns            1.06 ns
+Latest register                  2.71 ns            4.46 ns
+===============================  =================  ==================
+
+The tree's long nets cross the band store, where only Metal5 runs over the
+macros and only east and west, so their routes detour through the gaps, and
+most of their length lay on the resistive lower metals. Routed on Metal4 and
+Metal5 alone, whose resistance is a quarter of Metal2's, the latest register
+came at 3.84 ns instead of 4.46 ns (Metal3 to Metal5 gave 4.64 ns). Clocks are
+now routed on Metal4 and Metal5, and the tree stage estimates clock wires on
+Metal4 (run g).
+
+Two runs of this series (d and f) repaired setup to -0.07 and -0.18 ns and
+hold to -0.07 and -0.19 ns on global-route parasitics, and their antenna
+repair left no violation, but both stopped before writing a database: their
+global routing script had been edited while they ran, and OpenROAD reads a
+script as it goes. Runs now use a copy of the flow that is not edited.
+
+
+Run g
+-----
+
+Run g built the tree with the clock pads buffered, clocks on Metal4 and
+Metal5, and clock wires estimated on Metal4 (flow of commit e5b3616). The tree
+met setup and hold on estimated parasitics (WNS 0.000, worst hold +0.037 ns),
+and global routing converged without overflow. On the global routes the
+worst registers were now clocked 2.5 to 2.8 ns after the pad instead of over
+4 ns, and repair took setup from -6.4 ns (long, weakly driven write-address
+and reset nets detouring round the band store) to +0.020 ns and hold from
+-0.703 to -0.047 ns. The incremental global routing that follows repair then
+ran for over an hour on one core without finishing, and the run was stopped.
+The stage now routes every net again after repair instead (run h), which takes
+about ten minutes.

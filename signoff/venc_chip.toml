@@ -57,6 +57,11 @@ sdc = ["flow/constraints/capture.sdc"]
 name = "mbist"
 sdc = ["flow/constraints/mbist.sdc"]
 
+# Leave the kit's extra rules out, as a release of this size does, since
+# they take over an hour on a 3 mm die
+[decks]
+extra_rules = false
+
 # Output pads facing the board
 [[timing.macro_pin]]
 name = ["pad_out_data_*/pad", "pad_out_valid/pad", "pad_ring_out/pad", "pad_scan_out_*/pad"]
