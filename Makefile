@@ -149,4 +149,5 @@ function:
 
 # The test command of CI
 ci: model-check function ci-flow check-scan check-reset
+include flow/final.mk
 include checks/signoff.mk

@@ -126,4 +126,5 @@ export PROBE_ITERATIONS     = 5
 export GRT_ADJUST_METAL2 = 0.65
 export GRT_ADJUST_METAL3 = 0.5
 export GRT_ADJUST_UPPER  = 0.15
+export RCX_RULES         = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 export FILL_CELLS        = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
