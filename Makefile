@@ -70,7 +70,7 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/clock_trunk.t
 
 # Routing: diodes at the macros, global route and repair, a new global route
 # with antenna repair and fill, detailed route, then a timing ECO on the
-# extracted routes
+# extracted routes and a new route of the ECO placement
 $(BUILD_DIR)/5_1_groute.odb: $(BUILD_DIR)/4_cts.odb flow/groute.tcl
 	$(RUN) $(OPENROAD) flow/groute.tcl > $(LOG_DIR)/5_1_groute.log 2>&1 || (tail -20 $(LOG_DIR)/5_1_groute.log; false)
 	test -s $@
@@ -87,8 +87,12 @@ $(BUILD_DIR)/5_3_droute_slow.spef: $(BUILD_DIR)/5_3_droute.odb flow/extract.tcl
 	$(RUN) $(OPENROAD) flow/extract.tcl > $(LOG_DIR)/5_3_extract.log 2>&1 || (tail -20 $(LOG_DIR)/5_3_extract.log; false)
 	test -s $@
 
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_3_droute_slow.spef flow/eco.tcl
+$(BUILD_DIR)/5_4_eco.odb: $(BUILD_DIR)/5_3_droute_slow.spef flow/eco.tcl
 	$(RUN) $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/5_4_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_4_eco.log; false)
+	test -s $@
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_4_eco.odb flow/reroute.tcl flow/clock_trunk.tcl
+	$(RUN) $(OPENROAD) flow/reroute.tcl > $(LOG_DIR)/5_5_reroute.log 2>&1 || (tail -20 $(LOG_DIR)/5_5_reroute.log; false)
 	test -s $@
 
 # Global routing that finishes despite overflow, to map the congestion

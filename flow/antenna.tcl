@@ -5,10 +5,11 @@ load_design $build/5_1_groute.odb
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 
-# Route globally with the same adjustments as before repair
+# Route globally, with a little more room on Metal4 and Metal5 than before
+# repair
 set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
-set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
+set_global_routing_layer_adjustment Metal4-Metal5 $::env(FINAL_ADJUST_UPPER)
 global_route -congestion_iterations $::env(GRT_ITERATIONS) -congestion_report_file $reports/5_2_congestion.rpt -verbose
 
 # Repair antennas with diodes

@@ -126,5 +126,8 @@ export PROBE_ITERATIONS     = 5
 export GRT_ADJUST_METAL2 = 0.65
 export GRT_ADJUST_METAL3 = 0.5
 export GRT_ADJUST_UPPER  = 0.15
+# The route of the repaired placement overflowed by one track in two Metal5
+# tiles above a band-store row with 0.15, so it frees a little more above
+export FINAL_ADJUST_UPPER = 0.10
 export RCX_RULES         = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 export FILL_CELLS        = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -17,9 +17,8 @@ foreach net [core_clock_trunk] {
 }
 puts "core clock trunk: rule restored on $restored nets"
 
-# Route in detail on Metal2 to Metal5
-detailed_route -output_drc $reports/5_3_route_drc.rpt -bottom_routing_layer $::env(MIN_LAYER) \
-    -top_routing_layer $::env(MAX_LAYER) -verbose 1
+# Route in detail on the layers that load_design set
+detailed_route -output_drc $reports/5_3_route_drc.rpt -verbose 1
 
 # Repair antennas that the detailed wires left
 check_antennas -report_file $reports/5_3_antenna.rpt
