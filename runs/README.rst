@@ -19,6 +19,7 @@ route_probe2           12        groute     not timed    n/a       n/a       see
 route_probe3           12        groute     not timed    n/a       n/a       4,992     n/a    see record      route.rst
 groute_a               12        groute     -0.070       n/a       -0.909    0         n/a    see record      route.rst
 fence                  12        cts        -1.064       -8.190    -0.078    stopped   n/a    see record      route.rst
+run_k                  12        signoff    -7.070       see rst   -0.876    0         0      1,040,446       signoff_k/summary.txt
 =====================  ========  =========  ===========  ========  ========  ========  =====  ==============  ====================
 
 The placed runs report WNS as 0.000 when no path fails; the worst slack of

@@ -170,3 +170,18 @@ and reset nets detouring round the band store) to +0.020 ns and hold from
 ran for over an hour on one core without finishing, and the run was stopped.
 The stage now routes every net again after repair instead (run h), which takes
 about ten minutes.
+
+Runs i and k
+------------
+
+Run i (flow of 513c824) routed the repaired placement again with 0.10 on
+Metal4 and Metal5 (0.15 left one track of overflow in two tiles), repaired
+antennas, and routed in detail with no violation in four iterations. On
+extracted parasitics it missed setup by 1.95 ns and hold by 0.43 ns. Its ECO
+repaired them to -0.37 ns and +0.02 ns, but the incremental global route of
+the ECO ran for 15 minutes without end and was stopped. Run k (8ac5f74) kept
+the ECO placement and routed it again from the start: no overflow, no DRC,
+one antenna net. On the new routes setup fell to -7.07 ns and hold to
+-0.88 ns (runs/signoff_k), because nets such as the core reset tree took
+long detours (wire3500 drives 0.94 pF). Not yet done: an ECO on run k's own
+routes.

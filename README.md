@@ -17,35 +17,38 @@ edge. Each colour is one unit.
 
 ## Status
 
-The design is **not signed off**. The specification, the reference model, the
-RTL, the testbench, the constraints by mode and the flow through placement
-are complete and pass CI. The clock tree stage runs, but global routing
-overflows over the band store, so routing, GDS, IR drop, current density and a
-whole sign-off run are still open (signoff/pending lists each item). Every
-figure below is from commit 17661a0 unless the row says otherwise.
+The design is **not signed off**. The whole chip has been taken through
+routing, GDS with seal ring and fill, and one whole `signoff run` in all four
+modes at the three corners (run k, flow of commit 8ac5f74, RTL of c3354bc,
+records in runs/signoff_k and runs/route.rst). Its verdict is SIGNOFF FAIL;
+every miss is in signoff/pending. RTL freeze is declared at commit c3354bc:
+later RTL changes need a reason from a report, a review or a failing test.
 
-| Target | Requirement | Measured | Source |
-|---|---|---|---|
-| Logic cells | about 33,000, NUM_CAND 12 to 20 | 32,845 at NUM_CAND 12 (-0.5%) | `make synth`; the NUM_CAND sweep is in runs/size.rst |
-| Throughput | at most 1,700 core cycles a segment | 1,652 (`bench_segment_cycles`) | bench run workload |
-| Testbench | every run passes on RTL | 12 of 12 runs, 17 of 17 items | `make function` |
-| Gate-level runs | every run on the synthesized netlist | 12 of 12 runs pass | `signoff run --only gatesim`, commit 0239a69 |
-| Coverage | 90% of lines and branches | passes, 3 of 3 items | `make function` |
-| Mutants | 85% of 30, 70% of 20 control | 26 of 30, control passes | `make function` |
-| Setup at placement, func, slow corner | WNS no worse than -0.43 ns | no failing path, worst slack +0.056 ns | runs/cts_final |
-| Setup after the clock tree | no negative slack | WNS -0.198 ns, TNS -0.736 ns (-0.047 ns in run cts_dct at f923a14) | runs/cts_final, estimated parasitics |
-| Hold after the clock tree | no negative slack | +0.064 ns | runs/cts_final, estimated parasitics |
-| Core clock | 115 MHz at the slow corner | not met yet, 0.198 ns short before routing | open |
-| Utilization | 53%, square core | 53.3% with the tree and repair allowance, 52.0% placed, core 2,298.24 um square | `make check-floorplan` |
-| Die | 80 pads, seal-ring margin | 3,061.80 um square | flow/floorplan.py |
-| Scan | five chains by domain | 2,190, 2,190, 2,188, 471 and 885 flops, all shift exactly | `make check-scan` |
-| Reset | control outputs known after reset | out_valid, ring_out, scan_out known | `make check-reset` |
-| Memory BIST | all 13 macros through the ring | passes, and finds the stuck cells injected in bs_a3, cb1 and both ports of ofifo | bench run bist, RTL and synthesized netlist |
-| Insertion delay | 3.5 ns pad to flop | not measured after routing | open |
-| Routing | no overflow, no DRC | global route overflows over the band store | open, runs/README.rst |
-| Static IR drop | under 2% a rail at 1.25 x peak | not measured | open |
-| Current density | under 60% of DC limits | not measured | open |
-| Sign-off | SIGNOFF PASS | not run on a layout | open |
+Passed in run k: lock, design, bench (17 of 17), coverage, mutants, size,
+gate-level runs on the final netlist (BIST of all 13 macros with stuck cells
+included), equivalence, RTL against netlist, structure, crossings,
+placement, macros, grid, power (76.8 mW), IR drop (0.80%, limit 1.6%),
+parasitics, corners, SDC checks, LVS and the goal on segment cycles. Open:
+
+| Target | Requirement | Measured in run k |
+|---|---|---|
+| Logic cells | about 33,000, NUM_CAND 12 to 20 | 33,581 at NUM_CAND 12 (+1.8%), the smallest legal size |
+| Setup, func, slow corner | no negative slack | -7.07 ns (one 12.4 ns slew net), recovery -2.40 ns |
+| Hold | no negative slack | -0.88 ns on scan paths in the band store |
+| Insertion delay | 3.5 ns pad to flop | core_clk 4.436 ns at the slow corner (checks/insertion_delay.tcl) |
+| Core clock trunk | twice minimum width | 192 of 2,627 segments at minimum width |
+| Routing | no DRC, signals on Metal1 to Metal5 | router clean; 48 port nets on TopMetal2 at the bond pads |
+| Antennas | none | 1 net (ratio 279.77 against 200) |
+| DRC | kit deck with density | density under 25% in six windows on Metal2 to Metal5 |
+| Electrical, clock slew | limits of the libraries | 386 slew, 150 capacitance, 9 fanout misses |
+| Current density | under 60% of DC limits at 1.25 x power | passes, worst TopMetal2 10.5% (checks/current_density.py) |
+| Utilization | 53%, square core | 54.2% (signoff), core 2,328.48 um square, die 3,092.04 um |
+| Scan | five chains, shift exactly | chains traced on the final database; the shift simulation did not run on it (no chain report) |
+| Reset | control outputs known after reset | passes on the final netlist |
+
+The next work is the timing of the reroute: the ECO repaired setup to
+-0.37 ns and hold to +0.02 ns on the extracted detailed routes, and the new
+route of that placement moved both far back (runs/route.rst).
 
 ## Running it
 
@@ -69,7 +72,9 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | Flow stages into build/venc_chip |
-| `make cts`, `make route` | Clock tree, and routing (which does not complete yet) |
+| `make cts`, `make route` | Clock tree, and routing through the ECO and the reroute |
+| `make final`, `make views`, `make gds`, `make handoff` | Final database, SPEF, LEF, Liberty, GDS |
+| `make signoff` | Whole sign-off run and the project's own scripts |
 | `make model-cases` | Regenerates tests/cases from the reference model |
 | `make check-scan`, `make check-reset` | Netlist checks, on `ODB=` or `NETLIST=` |
 | `make image` | Picture of the placed design |
