@@ -43,7 +43,7 @@ parasitics, corners, SDC checks, LVS and the goal on segment cycles. Open:
 | Electrical, clock slew | limits of the libraries | 386 slew, 150 capacitance, 9 fanout misses |
 | Current density | under 60% of DC limits at 1.25 x power | passes, worst TopMetal2 10.5% (checks/current_density.py) |
 | Utilization | 53%, square core | 54.2% (signoff), core 2,328.48 um square, die 3,092.04 um |
-| Scan | five chains, shift exactly | all five chains (2,190 to 471 flops) shift exactly on the final netlist (`make check-scan`) |
+| Scan | five chains, shift exactly | all five chains (2,276, 2,276, 2,276, 471 and 885 flops) shift exactly on the final netlist (`make check-scan`) |
 | Reset | control outputs known after reset | passes on the final netlist |
 
 The next work is the timing of the reroute: the ECO repaired setup to
