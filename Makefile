@@ -83,17 +83,32 @@ $(BUILD_DIR)/5_3_droute.odb: $(BUILD_DIR)/5_2_antenna.odb flow/droute.tcl flow/c
 	$(RUN) $(OPENROAD) flow/droute.tcl > $(LOG_DIR)/5_3_droute.log 2>&1 || (tail -20 $(LOG_DIR)/5_3_droute.log; false)
 	test -s $@
 
-$(BUILD_DIR)/5_3_droute_slow.spef: $(BUILD_DIR)/5_3_droute.odb flow/extract.tcl
-	$(RUN) $(OPENROAD) flow/extract.tcl > $(LOG_DIR)/5_3_extract.log 2>&1 || (tail -20 $(LOG_DIR)/5_3_extract.log; false)
+$(BUILD_DIR)/%_slow.spef: $(BUILD_DIR)/%.odb flow/extract.tcl
+	$(RUN) env EXTRACT_STAGE=$* $(OPENROAD) flow/extract.tcl > $(LOG_DIR)/$*_extract.log 2>&1 || (tail -20 $(LOG_DIR)/$*_extract.log; false)
 	test -s $@
 
 $(BUILD_DIR)/5_4_eco.odb: $(BUILD_DIR)/5_3_droute_slow.spef flow/eco.tcl
 	$(RUN) $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/5_4_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_4_eco.log; false)
 	test -s $@
 
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_4_eco.odb flow/reroute.tcl flow/clock_trunk.tcl
+$(BUILD_DIR)/5_5_reroute.odb: $(BUILD_DIR)/5_4_eco.odb flow/reroute.tcl flow/clock_trunk.tcl
 	$(RUN) $(OPENROAD) flow/reroute.tcl > $(LOG_DIR)/5_5_reroute.log 2>&1 || (tail -20 $(LOG_DIR)/5_5_reroute.log; false)
 	test -s $@
+
+$(BUILD_DIR)/5_6_eco.odb: $(BUILD_DIR)/5_5_reroute_slow.spef flow/eco_route.tcl flow/clock_trunk.tcl flow/clock_detours.py
+	$(PYROAD) flow/clock_detours.py $(BUILD_DIR)/5_5_reroute.odb $(BUILD_DIR)/5_5_reroute_detours.txt
+	$(RUN) env ECO_INPUT=5_5_reroute ECO_OUTPUT=5_6_eco $(OPENROAD) flow/eco_route.tcl > $(LOG_DIR)/5_6_eco.log 2>&1 \
+	    || (tail -20 $(LOG_DIR)/5_6_eco.log; false)
+	test -s $@
+
+$(BUILD_DIR)/5_7_eco.odb: $(BUILD_DIR)/5_6_eco_slow.spef flow/eco_route.tcl flow/clock_trunk.tcl flow/clock_detours.py
+	$(PYROAD) flow/clock_detours.py $(BUILD_DIR)/5_6_eco.odb $(BUILD_DIR)/5_6_eco_detours.txt
+	$(RUN) env ECO_INPUT=5_6_eco ECO_OUTPUT=5_7_eco $(OPENROAD) flow/eco_route.tcl > $(LOG_DIR)/5_7_eco.log 2>&1 \
+	    || (tail -20 $(LOG_DIR)/5_7_eco.log; false)
+	test -s $@
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_7_eco.odb
+	cp $< $@
 
 # Global routing that finishes despite overflow, to map the congestion
 groute-probe: $(BUILD_DIR)/4_cts.odb

@@ -7,7 +7,7 @@ IR_DIR          ?= $(SIGNOFF_OUT)/ir
 FINAL_DB         = $(BUILD_DIR)/6_final.odb
 SIGNOFF_SUMMARY  = $(LOG_DIR)/signoff_summary.txt
 
-.PHONY: signoff check-insertion check-current
+.PHONY: signoff check-insertion check-current check-routing
 
 # Insertion delay and core clock trunk, one session for each corner
 check-insertion:
@@ -21,6 +21,11 @@ check-insertion:
 check-current:
 	mkdir -p $(LOG_DIR)
 	$(PYROAD) checks/current_density.py $(FINAL_DB) $(IR_DIR) 2>&1 | tee $(LOG_DIR)/check_current.log
+
+# Signal and clock wires on Metal1 to Metal5, ports on bond pads
+check-routing:
+	mkdir -p $(LOG_DIR)
+	$(PYROAD) checks/routing_layers.py $(FINAL_DB) 2>&1 | tee $(LOG_DIR)/check_routing.log
 
 # Record one item's verdict and go on to the next
 define signoff_item
@@ -42,6 +47,7 @@ signoff: handoff
 	$(foreach corner,$(CORNERS),$(call signoff_item,insertion delay $(corner),$(MAKE) --no-print-directory \
 	    check-insertion CORNERS=$(corner)))
 	$(call signoff_item,current density,$(MAKE) --no-print-directory check-current)
+	$(call signoff_item,routing layers,$(MAKE) --no-print-directory check-routing)
 	$(call signoff_item,floorplan,$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FINAL_DB))
 	@echo "sign-off summary"
 	@cat $(SIGNOFF_SUMMARY)

@@ -1,12 +1,10 @@
-# Extraction of the routed database
+# Extraction of a routed database
 
 source flow/load.tcl
-load_design $build/5_3_droute.odb
+set stage $::env(EXTRACT_STAGE)
+load_design $build/$stage.odb
 
-# Extract with the kit's rules. They hold one process corner, so the same
-# parasitics serve the slow and the fast timing corner.
+# Extract with the kit's rules
 define_process_corner -ext_model_index 0 rules
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-foreach corner {slow fast} {
-    write_spef $build/5_3_droute_$corner.spef
-}
+write_corner_spefs $build/$stage

@@ -38,9 +38,7 @@ foreach corner {slow typ fast} {
 if {$::env(PARASITICS) eq "extract"} {
     define_process_corner -ext_model_index 0 rules
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    foreach corner {slow typ fast} {
-        write_spef $build/6_final_$corner.spef
-    }
+    write_corner_spefs $build/6_final
     file delete -force $::env(DESIGN).totCap
 } elseif {$::env(PARASITICS) eq "estimate"} {
     # Estimate from placement only for a stand-in database without routing.

@@ -37,3 +37,22 @@ proc read_constraints {sdc} {
     set_timing_derate -early [expr {1.0 - $::env(DERATE)}]
     set_timing_derate -late [expr {1.0 + $::env(DERATE)}]
 }
+
+# Write the extracted parasitics of the typical corner, and copies whose
+# wire capacitance is scaled by 1.12 for the slow corner and 0.88 for the
+# fast one, the wire corners that sign-off times. The kit's extraction rules
+# hold one process corner only.
+proc write_corner_spefs {prefix} {
+    write_spef ${prefix}_typ.spef
+    set source [open ${prefix}_typ.spef]
+    set text [read $source]
+    close $source
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+            error "${prefix}_typ.spef has no line *C_UNIT 1 PF to scale"
+        }
+        set target [open ${prefix}_$corner.spef w]
+        puts -nonewline $target $scaled
+        close $target
+    }
+}

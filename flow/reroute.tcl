@@ -46,4 +46,4 @@ check_antennas -report_file $reports/5_5_antenna.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-write_db $build/5_route.odb
+write_db $build/5_5_reroute.odb

@@ -1,0 +1,241 @@
+# Timing ECO on the routed database
+
+source flow/load.tcl
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+load_design $build/$input.odb
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+
+# Time the extracted wires of both corners
+read_spef -corner slow $build/${input}_slow.spef
+read_spef -corner fast $build/${input}_fast.spef
+
+proc report_timing_state {file} {
+    tee -file $file {report_wns -digits 3}
+    tee -append -file $file {report_tns -digits 3}
+    tee -append -file $file {report_worst_slack -min -digits 3}
+    tee -append -file $file {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+}
+report_timing_state $reports/${output}_before.txt
+
+# Record each cell and the pins of each net
+set block [ord::get_db_block]
+proc cell_key {inst} {
+    return "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+foreach inst [$block getInsts] {
+    set cell_before([$inst getName]) [cell_key $inst]
+}
+foreach net [$block getNets] {
+    set pins_before([$net getName]) [net_pins $net]
+}
+
+remove_fillers
+
+# Take the trunk's rule off while routing globally, since the incremental
+# router stops on a clock net with the rule (GRT-0183)
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
+# Let the clock nets that are routed again use Metal2 and Metal3 as well,
+# because the channels between the band store's macros have too few Metal4
+# and Metal5 tracks for them
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_LAYER)-$::env(MAX_LAYER)
+set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-Metal5 $::env(FINAL_ADJUST_UPPER)
+global_route -start_incremental
+
+# Find the clock nets and their drivers
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+proc clock_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK" || [string match clknet_* [$net getName]]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+proc pin_location {iterm} {
+    lassign [[$iterm getInst] getLocation] x y
+    return [list $x $y]
+}
+
+# Route again the clock nets that flow/clock_detours.py found. Reconnecting
+# one pin marks each for the global router.
+set detours 0
+set source [open $build/${input}_detours.txt]
+foreach name [split [string trim [read $source]] "\n"] {
+    set net [$block findNet $name]
+    odb::dbWire_destroy [$net getWire]
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    incr detours
+}
+close $source
+puts "clock nets routed again: $detours"
+
+# Split the clock buffers that drive more than eight loads, the Liberty's
+# fanout limit, into two halves along their longer side
+set splits 0
+foreach net [clock_nets] {
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [list $iterm {*}[pin_location $iterm]]
+        }
+    }
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {([llength $loads] + 1) / 2}]
+    foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+        set pins {}
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            lassign $load iterm x y
+            lappend pins {*}[get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $group]
+        incr splits
+        insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -load_pins $pins \
+            -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] \
+            -buffer_name eco_clkbuf_$splits -net_name eco_clknet_$splits
+    }
+    puts "split [$net getName]: [llength $loads] loads"
+}
+puts "clock buffers added for fanout: $splits"
+
+# Repair slew, capacitance, setup and hold on the extracted wires
+repair_design -slew_margin 10 -cap_margin 10
+
+# Buffer the drivers whose routed load still gives over twice the slew
+# limit. The resizer plans buffers on a Steiner tree of the pins, which
+# misses wires that detour around the band store's macros.
+tee -variable slew_report {report_check_types -max_slew -violators}
+set buffered {}
+foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> name limit slew]} {
+        continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq "" || [get_property $pin direction] ne "output" || $slew < 2 * $limit} {
+        continue
+    }
+    set driver [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set net [get_nets -of_objects $pin]
+    if {$driver eq "NULL" || ![string match sg13g2_* [[$driver getMaster] getName]]
+        || [string match sg13g2_IOPad* [[$driver getMaster] getName]] || [get_full_name $net] in $buffered} {
+        continue
+    }
+    lappend buffered [get_full_name $net]
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_16 -net $net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name eco_slewbuf_[llength $buffered] -net_name eco_slewnet_[llength $buffered]
+    puts [format "buffered %s: slew %.2f ns against %.2f ns" [get_full_name $net] $slew $limit]
+}
+puts "drivers buffered for slew: [llength $buffered]"
+repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer" -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+report_timing_state $reports/${output}_repaired.txt
+
+# Legalize only the cells that are new or resized since the snapshot
+proc legalize_changes {snapshot} {
+    upvar $snapshot before
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[info exists before($name)] && $before($name) eq [cell_key $inst]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+legalize_changes cell_before
+
+# Take the wires off every net whose pins changed, moved or were resized
+set changed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    set redo [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]}]
+    if {!$redo} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![info exists cell_before([$inst getName])] || $cell_before([$inst getName]) ne [cell_key $inst]} {
+                set redo 1
+                break
+            }
+        }
+    }
+    if {$redo && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr changed
+    }
+}
+puts "nets to route again: $changed"
+
+# Route the changes globally, give the trunk its rule back, and route in detail
+global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt -verbose
+source flow/clock_trunk.tcl
+foreach net [core_clock_trunk] {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1
+
+# Repair the antennas of the new wires
+array unset cell_before
+foreach inst [$block getInsts] {
+    set cell_before([$inst getName]) [cell_key $inst]
+}
+repair_antennas -iterations 5 -ratio_margin 20
+legalize_changes cell_before
+detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1
+check_antennas -report_file $reports/${output}_antenna.rpt
+
+# Fill the rows, without decap cells
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $build/$output.odb
