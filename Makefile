@@ -101,13 +101,7 @@ $(BUILD_DIR)/5_6_eco.odb: $(BUILD_DIR)/5_5_reroute_slow.spef flow/eco_route.tcl 
 	    || (tail -20 $(LOG_DIR)/5_6_eco.log; false)
 	test -s $@
 
-$(BUILD_DIR)/5_7_eco.odb: $(BUILD_DIR)/5_6_eco_slow.spef flow/eco_route.tcl flow/clock_trunk.tcl flow/clock_detours.py
-	$(PYROAD) flow/clock_detours.py $(BUILD_DIR)/5_6_eco.odb $(BUILD_DIR)/5_6_eco_detours.txt
-	$(RUN) env ECO_INPUT=5_6_eco ECO_OUTPUT=5_7_eco $(OPENROAD) flow/eco_route.tcl > $(LOG_DIR)/5_7_eco.log 2>&1 \
-	    || (tail -20 $(LOG_DIR)/5_7_eco.log; false)
-	test -s $@
-
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_7_eco.odb
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_6_eco.odb
 	cp $< $@
 
 # Global routing that finishes despite overflow, to map the congestion

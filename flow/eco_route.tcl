@@ -143,33 +143,6 @@ puts "clock buffers added for fanout: $splits"
 
 # Repair slew, capacitance, setup and hold on the extracted wires
 repair_design -slew_margin 10 -cap_margin 10
-
-# Buffer the drivers whose routed load still gives over twice the slew
-# limit. The resizer plans buffers on a Steiner tree of the pins, which
-# misses wires that detour around the band store's macros.
-tee -variable slew_report {report_check_types -max_slew -violators}
-set buffered {}
-foreach line [split $slew_report "\n"] {
-    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> name limit slew]} {
-        continue
-    }
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {$pin eq "" || [get_property $pin direction] ne "output" || $slew < 2 * $limit} {
-        continue
-    }
-    set driver [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set net [get_nets -of_objects $pin]
-    if {$driver eq "NULL" || ![string match sg13g2_* [[$driver getMaster] getName]]
-        || [string match sg13g2_IOPad* [[$driver getMaster] getName]] || [get_full_name $net] in $buffered} {
-        continue
-    }
-    lappend buffered [get_full_name $net]
-    lassign [$driver getLocation] x y
-    insert_buffer -buffer_cell sg13g2_buf_16 -net $net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name eco_slewbuf_[llength $buffered] -net_name eco_slewnet_[llength $buffered]
-    puts [format "buffered %s: slew %.2f ns against %.2f ns" [get_full_name $net] $slew $limit]
-}
-puts "drivers buffered for slew: [llength $buffered]"
 repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer" -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
