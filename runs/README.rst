@@ -20,7 +20,12 @@ route_probe3           12        groute     not timed    n/a       n/a       4,9
 groute_a               12        groute     -0.070       n/a       -0.909    0         n/a    see record      route.rst
 fence                  12        cts        -1.064       -8.190    -0.078    stopped   n/a    see record      route.rst
 run_k                  12        signoff    -7.070       see rst   -0.876    0         0      1,040,446       signoff_k/summary.txt
+run_m                  12        signoff    -6.906       -26.47    -0.912    0         97 op  1,045,093       signoff_m/summary.txt
+eco_2                  12        droute     not timed    n/a       n/a       0         stop   n/a             route.rst
 =====================  ========  =========  ===========  ========  ========  ========  =====  ==============  ====================
 
 The placed runs report WNS as 0.000 when no path fails; the worst slack of
 place_nc12 is in place_nc12/worst_path.txt.
+
+In run_m the DRC column gives the open nets that sign-off found (97), since
+the kit deck passes. eco_2 stopped in detailed routing (DRT-0206).

@@ -185,3 +185,62 @@ one antenna net. On the new routes setup fell to -7.07 ns and hold to
 -0.88 ns (runs/signoff_k), because nets such as the core reset tree took
 long detours (wire3500 drives 0.94 pF). Not yet done: an ECO on run k's own
 routes.
+
+Run m
+-----
+
+Run m is a timing ECO on run k's own routes (flow of the commit that adds
+flow/eco_route.tcl, one pass, stage 5_6_eco). Its input parasitics are
+extracted as sign-off extracts them, with the wire capacitance scaled by
+1.12 at the slow corner and 0.88 at the fast one. Read on run k's routes,
+they give exactly sign-off's figures (setup -7.070 ns, hold -0.876 ns).
+
+The reports showed three causes. Clock nets detoured round the band store:
+clknet_7_27_0_core_clk_pad_regs has 4,727 um of wire over a pin span of
+720 um, drives 0.93 pF and puts 1.0 ns of wire delay and a 2.0 ns slew in
+front of the capture registers of the failing hold paths. Long data nets
+detoured the same way (273 signal nets have over twice their span plus
+200 um of wire, such as _00092_ from _40962_ to bs_a2.men, 3,666 um over
+458 um). The core reset tree was driven through chains of sg13g2_buf_1.
+
+The stage routed the 33 detoured clock nets again with Metal2 and Metal3
+allowed, split the 10 clock buffers that drove more than 8 loads, and ran
+repair_design, setup and hold repair on the extracted wires (71 cells
+resized and 46 buffers added for slew and capacitance, 99 cells resized for
+setup, 102 hold buffers), legalised only the changed cells, routed the 495
+changed nets by incremental global routing, which now finished, and routed
+in detail. The stage took 20 minutes.
+
+=========================  ============  ==============
+Figure (sign-off)          Run k         Run m
+=========================  ============  ==============
+Setup, func, slow          -7.070 ns     -6.906 ns
+Setup TNS, func, slow      -74.99 ns     -26.47 ns
+Recovery, func, slow       -2.401 ns     met
+Hold, func, fast           -0.876 ns     -0.912 ns
+Slew misses, slow          386           197
+Capacitance misses, slow   150           56
+Antenna nets               1             5
+=========================  ============  ==============
+
+What did not work:
+
+- The detoured clock nets came back with almost the same detours (31 of the
+  33 still detour), because the channels between the band store's macro
+  rows have no free horizontal track left. The insertion delay fell only
+  from 4.436 to 4.170 ns.
+- The resizer plans buffers on a Steiner tree of the pins, so it does not see
+  the detour of _00092_, which still has a 12.1 ns slew and sets the
+  worst setup path.
+- The stage takes the trunk's non-default rule off all nets while routing
+  globally and puts it back before detailed routing. On the trunk nets that
+  kept their wires, 71 of 171 came out with shorter, cut wires, and
+  sign-off finds 97 nets with partial parasitics. The rule must stay on
+  routed nets, or their wires must be routed again.
+- A second pass on run m's routes, which also buffered the two drivers
+  with over twice the slew limit, stopped in detailed routing with
+  DRT-0206 after the 84 connectivity breaks that run m left.
+
+The records of run m are in runs/signoff_m: the sign-off summary, the
+worst setup and hold paths of each mode, the project's own checks, and a
+picture of the final database (cells by unit, wires not drawn).

@@ -17,38 +17,52 @@ edge. Each colour is one unit.
 
 ## Status
 
-The design is **not signed off**. The whole chip has been taken through
-routing, GDS with seal ring and fill, and one whole `signoff run` in all four
-modes at the three corners (run k, flow of commit 8ac5f74, RTL of c3354bc,
-records in runs/signoff_k and runs/route.rst). Its verdict is SIGNOFF FAIL;
-every miss is in signoff/pending. RTL freeze is declared at commit c3354bc:
-later RTL changes need a reason from a report, a review or a failing test.
+The design is **not signed off**. The latest whole `signoff run` is run m
+(flow of commit fb70d0f, RTL of c3354bc, records in runs/signoff_m and
+runs/route.rst): a timing ECO on the routes of run k, then the final
+database, GDS with seal ring and fill, and sign-off in all four modes at
+the three corners. Its verdict was SIGNOFF FAIL, because the pending list
+of run k had no row for the open nets (parasitics, LVS) and still held rows
+for DRC and the record, which now pass. signoff/pending now lists every
+miss of run m with its figure; the run was not repeated with it. RTL freeze is declared at commit c3354bc: later RTL changes
+need a reason from a report, a review or a failing test.
 
-Passed in run k: lock, design, bench (17 of 17), coverage, mutants, size,
-gate-level runs on the final netlist (BIST of all 13 macros with stuck cells
-included), equivalence, RTL against netlist, structure, crossings,
-placement, macros, grid, power (76.8 mW), IR drop (0.80%, limit 1.6%),
-parasitics, corners, SDC checks, LVS and the goal on segment cycles. Open:
+Passed in run m: lock, design, bench (17 of 17), coverage, mutants, size,
+structure, gate-level runs on the final netlist (BIST of all 13 macros with
+stuck cells included), equivalence, RTL against netlist, crossings,
+placement, macros, grid, power (76.5 mW), IR drop (0.79%, limit 1.6%),
+corners, SDC checks, constraints, exceptions, DRC with the density rules,
+the record (runs/signoff.csv) and the goal on segment cycles. LVS passes
+every item but the 97 open nets.
 
-| Target | Requirement | Measured in run k |
+| Target | Requirement | Measured in run m |
 |---|---|---|
 | Logic cells | about 33,000, NUM_CAND 12 to 20 | 33,581 at NUM_CAND 12 (+1.8%), the smallest legal size |
-| Setup, func, slow corner | no negative slack | -7.07 ns (one 12.4 ns slew net), recovery -2.40 ns |
-| Hold | no negative slack | -0.88 ns on scan paths in the band store |
-| Insertion delay | 3.5 ns pad to flop | core_clk 4.436 ns at the slow corner (checks/insertion_delay.tcl) |
-| Core clock trunk | twice minimum width | 192 of 2,627 segments at minimum width |
-| Routing | no DRC, signals on Metal1 to Metal5 | router clean; 48 port nets on TopMetal2 at the bond pads |
-| Antennas | none | 1 net (ratio 279.77 against 200) |
-| DRC | kit deck with density | density under 25% in six windows on Metal2 to Metal5 |
-| Electrical, clock slew | limits of the libraries | 386 slew, 150 capacitance, 9 fanout misses |
-| Current density | under 60% of DC limits at 1.25 x power | passes, worst TopMetal2 10.5% (checks/current_density.py) |
-| Utilization | 53%, square core | 54.2% (signoff), core 2,328.48 um square, die 3,092.04 um |
+| Setup, func, slow corner | no negative slack | -6.91 ns on one net that detours round the band store (run k: -7.07 ns); recovery met in func, -0.57 ns in capture |
+| Hold | no negative slack | -0.91 ns at the fast corner, 99 endpoints |
+| Insertion delay | 3.5 ns pad to flop | core_clk 4.170 ns at the slow corner (checks/insertion_delay.tcl) |
+| Core clock trunk | twice minimum width | 258 of 3,186 segments under twice the minimum width |
+| Routing | no DRC, signals on Metal1 to Metal5 | 97 open nets and 198 minimum-area markers left by the ECO; signal wires on Metal1 to Metal5 only (checks/routing_layers.py), ports on the bond pads on TopMetal2 |
+| Antennas | none | 5 nets (worst ratio 416.49 against 200) |
+| DRC | kit deck with density | passes, density included, after the fill of flow/fill.py that adds denser fill in windows under 28% (run k: six windows under 25%) |
+| Electrical, clock slew | limits of the libraries | 197 slew and 56 capacitance misses, no fanout miss; clock slew 0.92 ns at 13 pins |
+| Current density | under 60% of DC limits at 1.25 x power | passes, worst a VSS rail on Metal1 at 83.7% of the derated limit (checks/current_density.py); run k's worst was 85.7% on the same rail, where an earlier edit of this table gave only its TopMetal2 figure |
+| Utilization | 53%, square core | 54.3% (signoff), core 2,328.48 um square, die 3,092.04 um |
 | Scan | five chains, shift exactly | all five chains (2,276, 2,276, 2,276, 471 and 885 flops) shift exactly on the final netlist (`make check-scan`) |
 | Reset | control outputs known after reset | passes on the final netlist |
 
-The next work is the timing of the reroute: the ECO repaired setup to
--0.37 ns and hold to +0.02 ns on the extracted detailed routes, and the new
-route of that placement moved both far back (runs/route.rst).
+Sign-off's routing check counts the chip's ports, the bond pads on
+TopMetal2, as nets above Metal5. That row is pending with a reason that
+starts with 'tool:', and `make check-routing` (checks/routing_layers.py)
+stands in for it: every signal and clock wire is on Metal1 to Metal5, and
+every port pin above Metal5 lies on a bond pad.
+
+The ECO of run m fixed the recovery misses and most of the slew and
+capacitance misses, but it left 97 nets open, because taking the trunk's
+non-default rule off and putting it back cut the wires of trunk nets that
+were not routed again. The next work is to keep the rule on routed nets in
+flow/eco_route.tcl, and to give the band store's channels room for the
+clock and data nets that now detour round the macros (runs/route.rst).
 
 ## Running it
 
@@ -72,11 +86,12 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | Flow stages into build/venc_chip |
-| `make cts`, `make route` | Clock tree, and routing through the ECO and the reroute |
+| `make cts`, `make route` | Clock tree, and routing through the ECO, the reroute and the ECO on the routes |
 | `make final`, `make views`, `make gds`, `make handoff` | Final database, SPEF, LEF, Liberty, GDS |
 | `make signoff` | Whole sign-off run and the project's own scripts |
 | `make model-cases` | Regenerates tests/cases from the reference model |
 | `make check-scan`, `make check-reset` | Netlist checks, on `ODB=` or `NETLIST=` |
+| `make check-insertion`, `make check-current`, `make check-routing` | Insertion delay and trunk width, supply current density, routing layers, on the final database |
 | `make image` | Picture of the placed design |
 
 ## Repository
