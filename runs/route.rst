@@ -232,14 +232,20 @@ What did not work:
 - The resizer plans buffers on a Steiner tree of the pins, so it does not see
   the detour of _00092_, which still has a 12.1 ns slew and sets the
   worst setup path.
-- The stage takes the trunk's non-default rule off all nets while routing
-  globally and puts it back before detailed routing. On the trunk nets that
-  kept their wires, 71 of 171 came out with shorter, cut wires, and
-  sign-off finds 97 nets with partial parasitics. The rule must stay on
-  routed nets, or their wires must be routed again.
+- On the trunk nets that kept their wires, 71 of 171 came out with shorter,
+  cut wires, and sign-off finds 97 open nets with partial parasitics. The
+  stage takes the trunk's non-default rule off all nets while routing
+  globally and puts it back before detailed routing, but the repeat below
+  shows that this is not the cause.
 - A second pass on run m's routes, which also buffered the two drivers
   with over twice the slew limit, stopped in detailed routing with
   DRT-0206 after the 84 connectivity breaks that run m left.
+
+A repeat of the stage on run k's routes that kept the rule on every routed
+net, and took it off only the 33 clock nets routed again, still left 77 of
+170 nets with the rule on shorter wires than before, with no connectivity
+message from the router. Taking the rule off is therefore not the cause.
+That database was not extracted or signed off, and the stage is unchanged.
 
 The records of run m are in runs/signoff_m: the sign-off summary, the
 worst setup and hold paths of each mode, the project's own checks, and a

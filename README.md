@@ -58,11 +58,11 @@ stands in for it: every signal and clock wire is on Metal1 to Metal5, and
 every port pin above Metal5 lies on a bond pad.
 
 The ECO of run m fixed the recovery misses and most of the slew and
-capacitance misses, but it left 97 nets open, because taking the trunk's
-non-default rule off and putting it back cut the wires of trunk nets that
-were not routed again. The next work is to keep the rule on routed nets in
-flow/eco_route.tcl, and to give the band store's channels room for the
-clock and data nets that now detour round the macros (runs/route.rst).
+capacitance misses, but it left 97 nets open: trunk nets that were not
+routed again came out of detailed routing with cut wires, for a reason not
+yet found (runs/route.rst). The next work is that cause, and room in the
+band store's channels for the clock and data nets that now detour round the
+macros.
 
 ## Running it
 
