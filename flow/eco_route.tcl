@@ -146,6 +146,16 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer" -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
+# Scan capture mode differs from the functional one only in test_mode,
+# which takes rst_n past the reset synchronizers to every register's reset
+# pin. Those recovery paths are timed only there (run m missed them by
+# 0.57 ns), so repair them with test_mode high, then set it back.
+set_case_analysis 1 [get_ports test_mode]
+tee -file $reports/${output}_capture_before.txt {report_wns -digits 3}
+repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer" -skip_pin_swap
+tee -file $reports/${output}_capture_repaired.txt {report_wns -digits 3}
+set_case_analysis 0 [get_ports test_mode]
+
 report_timing_state $reports/${output}_repaired.txt
 
 # Legalize only the cells that are new or resized since the snapshot
@@ -189,23 +199,44 @@ foreach net [$block getNets] {
 }
 puts "nets to route again: $changed"
 
-# Route the changes globally, give the trunk its rule back, and route in detail
+# Route the changes globally
 global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt -verbose
+
+# Take the detailed wires off every net and route them all again in detail
+# along the global routes. Routed in detail over the kept wires, 71 of the 171
+# nets with the trunk rule came out cut (run m, 97 open nets); a fresh detailed
+# route of the same guides leaves none (runs/route.rst).
+set stripped 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr stripped
+    }
+}
+puts "detailed wires taken off: $stripped"
+
+# Give the trunk its rule back and route in detail
 source flow/clock_trunk.tcl
 foreach net [core_clock_trunk] {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1
 
-# Repair the antennas of the new wires
-array unset cell_before
-foreach inst [$block getInsts] {
-    set cell_before([$inst getName]) [cell_key $inst]
+# Repair the antennas of the new wires. The wires that the router moves to
+# reach the diodes can break the rule on other nets, as on three nets of a
+# trial of this stage on run k's routes, so repeat up to three rounds.
+set antenna_nets -1
+for {set round 1} {$round <= 3 && $antenna_nets != 0} {incr round} {
+    array unset cell_before
+    foreach inst [$block getInsts] {
+        set cell_before([$inst getName]) [cell_key $inst]
+    }
+    repair_antennas -iterations 5 -ratio_margin 20
+    legalize_changes cell_before
+    detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1
+    set antenna_nets [check_antennas -report_file $reports/${output}_antenna.rpt]
+    puts "antenna round $round: $antenna_nets nets over the rule"
 }
-repair_antennas -iterations 5 -ratio_margin 20
-legalize_changes cell_before
-detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1
-check_antennas -report_file $reports/${output}_antenna.rpt
 
 # Fill the rows, without decap cells
 filler_placement $::env(FILL_CELLS)

@@ -250,3 +250,35 @@ That database was not extracted or signed off, and the stage is unchanged.
 The records of run m are in runs/signoff_m: the sign-off summary, the
 worst setup and hold paths of each mode, the project's own checks, and a
 picture of the final database (cells by unit, wires not drawn).
+
+ECO trial k8: detailed wires routed afresh
+------------------------------------------
+
+The stage of run m was run again on run k's routes (flow/eco_route.tcl of
+this commit, 8 threads, build folder venc_k8) with one change: once the
+changed nets are routed globally, every detailed signal and clock wire is
+taken off (47,986 nets) and the whole design is routed in detail again along
+the global routes, instead of routing the changes in detail over the kept
+wires. Detailed routing took six iterations to no violation
+(21,522, 3,174, 2,907, 112, 13, 0); the stage took 25 minutes.
+
+All 171 nets with the trunk rule came out with the same wire length as in
+run k (cut wires in run m: 71). `signoff run --only routing,parasitics,antenna`
+on that database (not a whole run, since it had no GDS) read:
+
+::
+
+    FAIL  parasitics   3 of 4 items passed, 235 s
+            fail pending/*: nothing fails under the pending row venc_chip:parasitics: remove the row
+    FAIL  routing      5 of 8 items passed, 322 s
+            fail pending/opens: nothing fails under the pending row venc_chip:routing:opens: remove the row
+            fail pending/rules/*: nothing fails under the pending row venc_chip:routing:rules/*: remove the row
+            fail top_layer: 48 nets above Metal5: core_clk on TopMetal2 at 1485.000 105.000 um, ...
+
+so the open nets and the minimum-area markers were gone. Three nets still
+broke the antenna rule (net2058, ratio 785.25 on Metal3; net9590, 213.84 on
+Metal4; eco_clknet_112186, 1317.14 on Metal3): the wires that the router
+moved to reach the first round's diodes. The stage now repeats antenna repair
+and detailed routing up to three rounds while check_antennas finds a net.
+The top_layer item is the same with signoff 1.6d as before: it counts the
+ports on the bond pads.
