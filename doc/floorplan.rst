@@ -86,7 +86,7 @@ are cut under the macros and their keep-outs.
 Macros               Orient  Place
 ===================  ======  =========================================================================
 bs_a0 to bs_a4       MX      West column of the band store, 60 um from the west core edge, 0 at the south
-bs_b0 to bs_b4       MX      East column, 60 um east of the first, in the same rows
+bs_b0 to bs_b4       MX      East column, 200 um east of the first, in the same rows
 cb0, cb1             R0      North edge, cb1 at the north-east corner and cb0 20 um west of it
 ofifo                R0      East edge, 10 um above the top band-store row
 ===================  ======  =========================================================================
@@ -96,8 +96,8 @@ former. The prefilter writes one 64-bit word a cycle into the band being
 filled, and the block former reads the other band through a chain of
 registers, one stage a row, which ends at the band store's north-east corner,
 where the block former and the DCT are placed. Only one 64-bit word crosses
-each row of macros on the way up (runs/route.rst shows why five did not fit). The rows are 264.6 um apart (191.34 um of macro and a
-73.26 um channel, a whole number of rows), and the pins face north into the
+each row of macros on the way up (runs/route.rst shows why five did not fit). The rows are 283.5 um apart (191.34 um of macro and a
+92.16 um channel, a whole number of rows), and the pins face north into the
 channel above each row, which holds the macro's capture register and its
 address and enable logic. The macro's read leaves about 1.4 ns of the core
 period, so the capture register must sit in this channel. The 60 um strip
@@ -105,15 +105,19 @@ between the west core edge and the band store carries the video clock from
 its pad at the south-west corner to the video input and FIFO in the
 north-west, and the nets of the west video pads. Over a macro only Metal5 is
 free, and it runs east and west, so a net can cross the band store from north
-to south only in the west strip, in the 60 um gap between the two columns or
+to south only in the west strip, in the 200 um gap between the two columns or
 east of them. The gap carries the shared write bus and the addresses down to
-the rows.
+the rows, and holds the logic that fans them out. With a 60 um gap and 73 um
+channels (run m), 273 signal nets and 33 clock nets took detours of over
+twice their span round the macros, because the gap and the channels had no
+free track left; the wider gap and channels are the cure of run p
+(runs/route.rst).
 
 The coefficient buffers take the DCT's output and feed the quantizer, so they
 sit on the north edge above both, with their pins facing south. cb0 is placed
 west of cb1, which leaves the north-west corner to the video input, the video
 FIFO and the prefilter. The output FIFO is 702.83 um wide and does not fit
-beside the band store's 1,689 um (two columns, their gap and the strip) in a
+beside the band store's 1,829 um (two columns, their gap and the strip) in a
 2,328 um core, so it sits on the east edge above the band-store rows. Its
 pins face south towards the packer and the sync-block formatter, which sit
 between it and the output pads.

@@ -84,10 +84,13 @@ export IO_FILLERS = sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 \
                     sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
 
 # Macros: keep-out around each, and the channel above each band store row
-# for its capture registers and address logic
+# for its capture registers and address logic. The gap between the band
+# store's columns is the only way north and south through it below Metal5:
+# at 60 um, with 70 um channels, 273 signal and 33 clock nets detoured round
+# the macros (run m), so both were widened (run p, runs/route.rst).
 export MACRO_HALO_UM    = 10
-export BAND_CHANNEL_UM  = 70
-export BAND_GAP_UM      = 60
+export BAND_CHANNEL_UM  = 90
+export BAND_GAP_UM      = 200
 export VIDEO_STRIP_UM   = 60
 export MACRO_ORIENTS    = R0 MX
 

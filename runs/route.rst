@@ -282,3 +282,50 @@ moved to reach the first round's diodes. The stage now repeats antenna repair
 and detailed routing up to three rounds while check_antennas finds a net.
 The top_layer item is the same with signoff 1.6d as before: it counts the
 ports on the bond pads.
+
+Run p: a wider gap and wider channels in the band store
+-------------------------------------------------------
+
+The detours of run k and run m come from the band store's shape. Over a
+macro only Metal5 is free and it runs east and west, so a net between two
+macro rows, or between a row and the logic to the north, can go north or
+south only in the 60 um strip west of the band store, in the 60 um gap
+between its columns, or east of it. runs/tools/detours.py counts the routed
+nets whose wire is longer than twice their pin span plus 200 um: on run k's
+routes (5_5_reroute) 443 nets, 407 signal and 36 clock, the longest net4111
+with 6,419 um of wire over a span of 1,323 um. Most of them join pins in two
+or more channels, such as the buffered address and enable nets that the
+resizer fans out across the rows.
+
+Run p (flow of this commit, RTL of c3354bc, 4 threads to the tree and
+8 from global routing on) widens the gap between the columns from 60 to
+200 um and the channel above each row from 70 to 90 um (92.16 um on the row
+grid). The east column now ends at x = 2,209 um, which leaves 499 um east of
+it; the output FIFO still sits above the rows. The placer puts the band
+store's fan-out logic in the gap (runs/route_p/3_place.png).
+
+At global routing, before repair, against run i (the same global routing
+script and settings on the old floorplan, the latest run with this stage's
+report kept), and at the reroute of the ECO placement against run k (the
+same script):
+
+=======================================  ============  ============
+Figure                                   Run i, k      Run p
+=======================================  ============  ============
+Wire length, global route (5_1)          5,230,260 um  4,940,496 um
+Congestion iterations (5_1)              25            16
+Setup WNS, func, slow (5_1, estimated)   -6.416 ns     -4.061 ns
+Setup TNS, func, slow (5_1, estimated)   -805.2 ns     -527.3 ns
+Hold, fast (5_1, estimated)              -0.703 ns     -0.497 ns
+Wire length, reroute (5_5)               5,538,715 um  4,963,845 um
+Congestion iterations (5_5)              23            12
+Overflow (5_1 and 5_5)                   0             0
+=======================================  ============  ============
+
+Repair at global routing met setup (+0.004 ns) and left hold at -0.077 ns
+against its 0.05 ns margin. After the reroute of the repaired placement
+(5_5_reroute), detours.py counts 229 detoured nets, 219 signal and 10
+clock, the longest a clock net with 3,188 um over 1,189 um, and the
+clock-detour list of the ECO holds 8 nets instead of 33. On those extracted
+routes setup was -1.736 ns (TNS -65.0 ns) and hold -0.104 ns before the ECO,
+against -7.070 ns and -0.876 ns for run k.
