@@ -22,10 +22,15 @@ fence                  12        cts        -1.064       -8.190    -0.078    sto
 run_k                  12        signoff    -7.070       see rst   -0.876    0         0      1,040,446       signoff_k/summary.txt
 run_m                  12        signoff    -6.906       -26.47    -0.912    0         97 op  1,045,093       signoff_m/summary.txt
 eco_2                  12        droute     not timed    n/a       n/a       0         stop   n/a             route.rst
+eco_k8                 12        droute     not timed    n/a       n/a       0         0 op   n/a             route.rst
+run_p                  12        signoff    -0.601       -2.981    -0.096    0         0      see record      signoff_p/summary.txt
+eco_q                  12        final      -0.055       -0.055    -0.151    0         n/a    n/a             route.rst
 =====================  ========  =========  ===========  ========  ========  ========  =====  ==============  ====================
 
 The placed runs report WNS as 0.000 when no path fails; the worst slack of
 place_nc12 is in place_nc12/worst_path.txt.
 
 In run_m the DRC column gives the open nets that sign-off found (97), since
-the kit deck passes. eco_2 stopped in detailed routing (DRT-0206).
+the kit deck passes. eco_k8 was checked with sign-off's routing and
+parasitics items only. eco_q's figures are from the final stage's own report
+(both corners in one session; -0.151 ns is its worst hold of either corner). eco_2 stopped in detailed routing (DRT-0206).

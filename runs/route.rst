@@ -329,3 +329,55 @@ clock, the longest a clock net with 3,188 um over 1,189 um, and the
 clock-detour list of the ECO holds 8 nets instead of 33. On those extracted
 routes setup was -1.736 ns (TNS -65.0 ns) and hold -0.104 ns before the ECO,
 against -7.070 ns and -0.876 ns for run k.
+
+The ECO stage of commit 3a01235 (one pass, every detailed wire routed again,
+the capture-mode recovery repair, antenna rounds) then ran on these routes.
+Its repairs ended at setup -0.398 ns and hold +0.052 ns on the extracted
+wires, 20 clock buffers split the 10 gated clock nets with 16 loads, and antenna
+repair needed one round. The whole `make signoff` ran on the result
+(records in runs/signoff_p, from a copy of the checkout, so sign-off's lock
+and record items were not compared):
+
+=========================  ============  ==============
+Figure (sign-off)          Run m         Run p
+=========================  ============  ==============
+Verdict                    FAIL          FAIL
+Open nets                  97            0
+Minimum-area markers       198           0
+DRC, LVS                   pass, fail    pass, pass
+Antenna nets               5             0
+Setup, func, slow          -6.906 ns     -0.601 ns
+Setup TNS, func, slow      -26.47 ns     -2.981 ns
+Recovery, capture, slow    -0.573 ns     -1.175 ns
+Hold, func, fast           -0.912 ns     -0.096 ns (255 endpoints)
+Slew misses, slow          197           43
+Capacitance misses, slow   56            45
+Clock slew, typical        0.92 ns, 13   0.51 ns, 6 pins
+core_clk insertion, slow   4.170 ns      2.931 ns
+Trunk segments narrow      258 of 3,186  205 of 2,360
+Worst current density      83.7%         65.7%
+=========================  ============  ==============
+
+What the records show:
+
+- The worst setup paths run through gates that the library has in one size
+  only: sg13g2_o21ai_1 driving 0.19 pF with a 2.8 ns slew in the packer, and
+  sg13g2_a21oi_1 and a repair buffer sg13g2_buf_1 driving 0.1 to 0.22 pF
+  into the band store's address registers. The resizer's rebuffering failed
+  on them (RSZ-0075, makeBufferedNet failed).
+- The capture-mode recovery miss is on the rst_n tree: wire10744, an
+  sg13g2_buf_1 that repair had placed on estimated wires, drives 0.40 pF of
+  routed wire with a 2.5 ns slew.
+- The hold misses at the fast corner (-0.096 ns, DCT reorder registers) lie
+  behind clknet_1_1_0_core_clk_pad, one of the 8 detoured clock nets that the
+  stage took the wires off and routed again. While it repaired, those nets
+  had no wire, so the clock behind them read early and the hold repair met
+  0.05 ns; they came back with the same detours (1,528 um over 223 um).
+- The narrow trunk segments are all 0.2 um Metal2 stubs at cell pins, where
+  the router leaves the rule to reach the pin.
+
+A second pass of the stage on these routes (run r) keeps every clock wire
+while it times, and buffers the drivers on failing paths whose slew is 1 ns
+or more at the slow corner. A first try of it (q) that still took the
+detoured clock wires off left setup at -0.055 ns and the same hold misses
+(-0.094 ns), which is how the cause above was found; q was not signed off.
