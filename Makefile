@@ -97,11 +97,18 @@ $(BUILD_DIR)/5_5_reroute.odb: $(BUILD_DIR)/5_4_eco.odb flow/reroute.tcl flow/clo
 
 $(BUILD_DIR)/5_6_eco.odb: $(BUILD_DIR)/5_5_reroute_slow.spef flow/eco_route.tcl flow/clock_trunk.tcl flow/clock_detours.py
 	$(PYROAD) flow/clock_detours.py $(BUILD_DIR)/5_5_reroute.odb $(BUILD_DIR)/5_5_reroute_detours.txt
-	$(RUN) env ECO_INPUT=5_5_reroute ECO_OUTPUT=5_6_eco $(OPENROAD) flow/eco_route.tcl > $(LOG_DIR)/5_6_eco.log 2>&1 \
+	$(RUN) env ECO_INPUT=5_5_reroute ECO_OUTPUT=5_6_eco ECO_CLOCK_DETOURS=1 $(OPENROAD) flow/eco_route.tcl > $(LOG_DIR)/5_6_eco.log 2>&1 \
 	    || (tail -20 $(LOG_DIR)/5_6_eco.log; false)
 	test -s $@
 
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_6_eco.odb
+# A second pass on the first pass's own routes, with every clock wire kept
+# while it times, which also buffers weak drivers left on failing paths
+$(BUILD_DIR)/5_7_eco.odb: $(BUILD_DIR)/5_6_eco_slow.spef flow/eco_route.tcl flow/clock_trunk.tcl
+	$(RUN) env ECO_INPUT=5_6_eco ECO_OUTPUT=5_7_eco ECO_BUFFER_SLEW=$(ECO_BUFFER_SLEW) $(OPENROAD) flow/eco_route.tcl \
+	    > $(LOG_DIR)/5_7_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_7_eco.log; false)
+	test -s $@
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_7_eco.odb
 	cp $< $@
 
 # Global routing that finishes despite overflow, to map the congestion

@@ -119,6 +119,9 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUFFER_DISTANCE  = 200
 export HOLD_MARGIN          = 0.05
 export ECO_HOLD_MARGIN      = 0.02
+# Slew at slow from which the second routed ECO pass buffers a driver on a
+# failing path
+ECO_BUFFER_SLEW ?= 1.0
 
 # Routing
 export DIODE_CELL           = sg13g2_antennanp

@@ -83,19 +83,26 @@ proc pin_location {iterm} {
     return [list $x $y]
 }
 
-# Route again the clock nets that flow/clock_detours.py found. Reconnecting
-# one pin marks each for the global router.
+# The first pass, which sets ECO_CLOCK_DETOURS, routes again the clock nets
+# that flow/clock_detours.py found; reconnecting one pin marks each for the
+# global router. Their wires are then missing while the repairs time the
+# design, so the clocks behind them read early: on run p, the hold repair of
+# that pass met 0.05 ns against estimated wires that came back with the same
+# detours, and sign-off read -0.096 ns on registers behind
+# clknet_1_1_0_core_clk_pad. A later pass keeps the clock wires.
 set detours 0
-set source [open $build/${input}_detours.txt]
-foreach name [split [string trim [read $source]] "\n"] {
-    set net [$block findNet $name]
-    odb::dbWire_destroy [$net getWire]
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-    incr detours
+if {[info exists ::env(ECO_CLOCK_DETOURS)]} {
+    set source [open $build/${input}_detours.txt]
+    foreach name [split [string trim [read $source]] "\n"] {
+        set net [$block findNet $name]
+        odb::dbWire_destroy [$net getWire]
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
+        incr detours
+    }
+    close $source
 }
-close $source
 puts "clock nets routed again: $detours"
 
 # Split the clock buffers that drive more than eight loads, the Liberty's
@@ -133,9 +140,11 @@ foreach net [clock_nets] {
         }
         set count [llength $group]
         incr splits
+        # A later pass names its buffers after its own stage
+        set prefix [expr {[$block findInst eco_clkbuf_$splits] eq "NULL" ? "eco" : "${output}"}]
         insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -load_pins $pins \
             -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] \
-            -buffer_name eco_clkbuf_$splits -net_name eco_clknet_$splits
+            -buffer_name ${prefix}_clkbuf_$splits -net_name ${prefix}_clknet_$splits
     }
     puts "split [$net getName]: [llength $loads] loads"
 }
@@ -144,6 +153,50 @@ puts "clock buffers added for fanout: $splits"
 # Repair slew, capacitance, setup and hold on the extracted wires
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer" -skip_pin_swap
+
+# A later pass, which sets ECO_BUFFER_SLEW, buffers the weak drivers that the
+# setup repair left on failing paths. After the first pass on run p's routes,
+# the worst paths ran through gates with no larger size in the library, such
+# as sg13g2_o21ai_1 driving 0.19 pF with a 2.8 ns slew, and the resizer's
+# rebuffering failed on them (RSZ-0075). A buffer at the driver's output
+# takes the wire off the gate.
+if {[info exists ::env(ECO_BUFFER_SLEW)]} {
+    set slew_limit $::env(ECO_BUFFER_SLEW)
+
+    # Collect the driver pins first, since the paths go stale once the
+    # netlist changes
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.1] {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] >= $slew_limit} {
+                set name [get_full_name $pin]
+                if {$name ni $candidates} {
+                    lappend candidates $name
+                }
+            }
+        }
+    }
+    set buffered {}
+    foreach name $candidates {
+        set pin [get_pins $name]
+        set net [get_nets -of_objects $pin]
+        set driver [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set master [[$driver getMaster] getName]
+        if {![string match sg13g2_* $master] || [string match sg13g2_IOPad* $master]
+            || [get_full_name $net] in $buffered} {
+            continue
+        }
+        lappend buffered [get_full_name $net]
+        set index [llength $buffered]
+        lassign [$driver getLocation] x y
+        puts [format "buffered %s after %s: slew %.2f ns" [get_full_name $net] $master [get_property $pin slew_max]]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name ${output}_drvbuf_$index -net_name ${output}_drvnet_$index
+    }
+    puts "weak drivers buffered: [llength $buffered]"
+    repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer" -skip_pin_swap
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # Scan capture mode differs from the functional one only in test_mode,
