@@ -108,7 +108,15 @@ $(BUILD_DIR)/5_7_eco.odb: $(BUILD_DIR)/5_6_eco_slow.spef flow/eco_route.tcl flow
 	    > $(LOG_DIR)/5_7_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_7_eco.log; false)
 	test -s $@
 
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_7_eco.odb
+# A third pass, which also gives the registers whose clock pin sees a slow
+# edge a clock buffer of their own
+$(BUILD_DIR)/5_8_eco.odb: $(BUILD_DIR)/5_7_eco_slow.spef flow/eco_route.tcl flow/clock_trunk.tcl
+	$(RUN) env ECO_INPUT=5_7_eco ECO_OUTPUT=5_8_eco ECO_BUFFER_SLEW=$(ECO_BUFFER_SLEW) \
+	    ECO_CLOCK_PIN_SLEW=$(ECO_CLOCK_PIN_SLEW) $(OPENROAD) flow/eco_route.tcl \
+	    > $(LOG_DIR)/5_8_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_8_eco.log; false)
+	test -s $@
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_8_eco.odb
 	cp $< $@
 
 # Global routing that finishes despite overflow, to map the congestion

@@ -239,8 +239,14 @@ Target                     Database                        Contents
                            ``3_2_stitch.odb``              Scan chains
                            ``3_place.odb``, ``.def``       Ties, repair, legal placement, timing reports
 ``make cts``               ``4_cts.odb``                   Clock trees, trunk rule, setup and hold repair
-``make route``             ``5_route.odb``, ``.def``       Global route, repair, antennas, fill, detailed
-                                                           route
+``make route``             ``5_1_groute.odb`` to           Global route and repair, antennas, detailed
+                           ``5_5_reroute.odb``             route, an ECO on its extracted wires and a
+                                                           new route of the ECO placement
+                           ``5_6_eco.odb``                 Two timing ECO passes on the routes, each
+                           ``5_7_eco.odb``                 routing every wire again in detail
+                           ``5_route.odb``                 Copy of the last pass
+``make final``             ``6_final.*``                   Final database, netlists, SDC, SPEF
+``make gds``               ``6_final.gds``                 GDS with seal ring and metal fill
 ``make check-floorplan``                                   Floorplan and scan check on ``3_place.odb``
 ``make early``                                             ``signoff run --early`` on ``3_place.odb``
 ``make image``             ``reports/3_place.png``         Picture of the placed layout
@@ -309,12 +315,7 @@ On the same RTL, NUM_CAND at 13 gave 33,836 logic cells, 14 gave 30,963 and
 
 The insertion figures are estimates before routing.
 
-Routing has not been completed. A global route of the clock tree's database
-with the adjustments of ``flow/config.mk`` and two congestion iterations uses
-13.7% of the routing resources but leaves an overflow of 19,002 (9,178 on
-Metal2, 8,876 on Metal4), nearly all of it vertical and over the band-store
-macros. The nets that cross the macros are mostly the band store's BIST read
-data (``band_bist_data``), macro outputs and repair buffers. With 30 and more
-congestion iterations the router did not converge within 25 minutes and began
-to drop the trunk's non-default rule. Detailed routing, extraction, fill and
-the GDS have not been run.
+A global route of an earlier floorplan, recorded here when routing did not
+yet complete, overflowed over the band-store macros; runs/route.rst follows
+routing from there to the routed, filled GDS. The figures of the routed
+design are in the README's targets table and in runs/, each with its run.

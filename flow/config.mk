@@ -122,6 +122,9 @@ export ECO_HOLD_MARGIN      = 0.02
 # Slew at slow from which the second routed ECO pass buffers a driver on a
 # failing path
 ECO_BUFFER_SLEW ?= 1.0
+# Clock-pin slew at slow from which the third pass buffers a register's clock
+# (the sign-off limit is 0.15 ns at the typical corner)
+ECO_CLOCK_PIN_SLEW ?= 0.15
 
 # Routing
 export DIODE_CELL           = sg13g2_antennanp

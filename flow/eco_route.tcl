@@ -3,6 +3,9 @@
 source flow/load.tcl
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
+# Prefix of the cells and nets that a pass adds, such as eco5_7 for 5_7_eco:
+# a netlist name must start with a letter
+set tag "eco[string map {_eco {}} $output]"
 load_design $build/$input.odb
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
@@ -141,7 +144,7 @@ foreach net [clock_nets] {
         set count [llength $group]
         incr splits
         # A later pass names its buffers after its own stage
-        set prefix [expr {[$block findInst eco_clkbuf_$splits] eq "NULL" ? "eco" : "${output}"}]
+        set prefix [expr {[$block findInst eco_clkbuf_$splits] eq "NULL" ? "eco" : $tag}]
         insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -load_pins $pins \
             -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] \
             -buffer_name ${prefix}_clkbuf_$splits -net_name ${prefix}_clknet_$splits
@@ -149,6 +152,42 @@ foreach net [clock_nets] {
     puts "split [$net getName]: [llength $loads] loads"
 }
 puts "clock buffers added for fanout: $splits"
+
+# A later pass, which sets ECO_CLOCK_PIN_SLEW, gives a buffer of its own to
+# the registers whose clock pin sees a slew over that figure at the slow
+# corner. The tree builder hung some registers on upper clock nets, and on
+# run r one such net, clknet_7_97_0_core_clk_pad_regs, reached
+# captured[355] through 3,188 um of wire with a 0.61 ns slew.
+set clock_pin_buffers 0
+if {[info exists ::env(ECO_CLOCK_PIN_SLEW)]} {
+    set slow_pins {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[get_property $pin slew_max] > $::env(ECO_CLOCK_PIN_SLEW)} {
+            set net [get_full_name [get_nets -of_objects $pin]]
+            dict lappend slow_pins $net [get_full_name $pin]
+        }
+    }
+    proc exact {name} {
+        return [string map {[ \\[ ] \\]} $name]
+    }
+    dict for {net pins} $slow_pins {
+        set pins [lmap name $pins {get_pins [exact $name]}]
+        set sum_x 0
+        set sum_y 0
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $pins]
+        incr clock_pin_buffers
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [exact $net]] -load_pins $pins \
+            -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] \
+            -buffer_name ${tag}_clkpin_$clock_pin_buffers -net_name ${tag}_clkpinnet_$clock_pin_buffers
+        puts "clock pin buffer on $net for $count registers"
+    }
+}
+puts "clock pin buffers added: $clock_pin_buffers"
 
 # Repair slew, capacitance, setup and hold on the extracted wires
 repair_design -slew_margin 10 -cap_margin 10
@@ -192,7 +231,7 @@ if {[info exists ::env(ECO_BUFFER_SLEW)]} {
         lassign [$driver getLocation] x y
         puts [format "buffered %s after %s: slew %.2f ns" [get_full_name $net] $master [get_property $pin slew_max]]
         insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-            -buffer_name ${output}_drvbuf_$index -net_name ${output}_drvnet_$index
+            -buffer_name ${tag}_drvbuf_$index -net_name ${tag}_drvnet_$index
     }
     puts "weak drivers buffered: [llength $buffered]"
     repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer" -skip_pin_swap

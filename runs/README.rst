@@ -25,6 +25,7 @@ eco_2                  12        droute     not timed    n/a       n/a       0  
 eco_k8                 12        droute     not timed    n/a       n/a       0         0 op   n/a             route.rst
 run_p                  12        signoff    -0.601       -2.981    -0.096    0         0      see record      signoff_p/summary.txt
 eco_q                  12        final      -0.055       -0.055    -0.151    0         n/a    n/a             route.rst
+run_r                  12        signoff    -0.049       -0.049    met       0         0      void, see rst   route.rst
 =====================  ========  =========  ===========  ========  ========  ========  =====  ==============  ====================
 
 The placed runs report WNS as 0.000 when no path fails; the worst slack of

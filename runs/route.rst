@@ -381,3 +381,36 @@ while it times, and buffers the drivers on failing paths whose slew is 1 ns
 or more at the slow corner. A first try of it (q) that still took the
 detoured clock wires off left setup at -0.055 ns and the same hold misses
 (-0.094 ns), which is how the cause above was found; q was not signed off.
+
+Run r: the second pass, and a netlist it broke
+----------------------------------------------
+
+Run r is the second pass of the ECO (stage 5_7 of commit 5122a37) on run p's
+routes. It kept every clock wire while it timed, buffered 4 weak drivers
+(two sg13g2_o21ai_1 with 2.80 and 2.92 ns of slew) and routed every wire
+again in detail; antenna repair needed one round. On its final database
+sign-off's timing read setup -0.049 ns on one endpoint (the packer's
+write_half to fifo_a_din[27]), met hold and recovery in every mode, and
+passed DRC, LVS, antennas and parasitics; 30 slew and 40 capacitance misses
+and 9 register clock pins over the clock slew limit remained, and core_clk
+reached its latest register 2.931 ns after its pad at the slow corner.
+
+The run is void all the same: the stage named its buffers and nets after
+itself (5_7_eco_drvbuf_1), and a name that starts with a digit is no
+Verilog identifier, so every item that reads the netlist stopped on it:
+
+::
+
+    ERROR rtl          0 of 1 items passed, 9 s
+            error run: yosys exited with 1: .../layout/final.v:47247: ERROR: syntax error, unexpected TOK_CONSTVAL
+
+and so did equiv, structure, crossings, power, ir and gatesim, and the
+project's scan shift and four-state runs (Icarus: syntax error at the same
+names). The names now start with the letter of a tag (eco5_7_drvbuf_1), and
+the pass was run again from run p's first pass as run u.
+
+A third pass was tried on run r's routes with one more step: registers whose
+clock pin saw over 0.15 ns of slew at the slow corner got a clock buffer of
+their own (9 nets, clknet_7_97_0 among them). It inherited run r's names
+and was stopped once they were found; an earlier start of a third pass
+without that step was stopped in detailed routing to free the cores for it.
