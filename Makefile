@@ -109,14 +109,16 @@ $(BUILD_DIR)/5_7_eco.odb: $(BUILD_DIR)/5_6_eco_slow.spef flow/eco_route.tcl flow
 	test -s $@
 
 # A third pass, which also gives the registers whose clock pin sees a slow
-# edge a clock buffer of their own
+# edge a clock buffer of their own. It is not yet part of the route: on run
+# u it ended with one antenna net after three rounds and was not signed off
+# (runs/route.rst), so the routed database is still the second pass.
 $(BUILD_DIR)/5_8_eco.odb: $(BUILD_DIR)/5_7_eco_slow.spef flow/eco_route.tcl flow/clock_trunk.tcl
 	$(RUN) env ECO_INPUT=5_7_eco ECO_OUTPUT=5_8_eco ECO_BUFFER_SLEW=$(ECO_BUFFER_SLEW) \
 	    ECO_CLOCK_PIN_SLEW=$(ECO_CLOCK_PIN_SLEW) $(OPENROAD) flow/eco_route.tcl \
 	    > $(LOG_DIR)/5_8_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_8_eco.log; false)
 	test -s $@
 
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_8_eco.odb
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_7_eco.odb
 	cp $< $@
 
 # Global routing that finishes despite overflow, to map the congestion

@@ -26,6 +26,8 @@ eco_k8                 12        droute     not timed    n/a       n/a       0  
 run_p                  12        signoff    -0.601       -2.981    -0.096    0         0      see record      signoff_p/summary.txt
 eco_q                  12        final      -0.055       -0.055    -0.151    0         n/a    n/a             route.rst
 run_r                  12        signoff    -0.049       -0.049    met       0         0      void, see rst   route.rst
+run_v                  12        signoff    -0.049       -0.049    +0.020    0         0      1,020,950       signoff_v/summary.txt
+eco_u3                 12        droute     -0.063 rep.  n/a       n/a       0         1 ant  n/a             route.rst
 =====================  ========  =========  ===========  ========  ========  ========  =====  ==============  ====================
 
 The placed runs report WNS as 0.000 when no path fails; the worst slack of
@@ -34,4 +36,7 @@ place_nc12 is in place_nc12/worst_path.txt.
 In run_m the DRC column gives the open nets that sign-off found (97), since
 the kit deck passes. eco_k8 was checked with sign-off's routing and
 parasitics items only. eco_q's figures are from the final stage's own report
-(both corners in one session; -0.151 ns is its worst hold of either corner). eco_2 stopped in detailed routing (DRT-0206).
+(both corners in one session; -0.151 ns is its worst hold of either corner).
+Run v is run u's second pass signed off; eco_u3 is run u's third pass, whose
+WNS is the repair's own figure before detailed routing, and which ended with
+one antenna net. eco_2 stopped in detailed routing (DRT-0206).

@@ -414,3 +414,43 @@ clock pin saw over 0.15 ns of slew at the slow corner got a clock buffer of
 their own (9 nets, clknet_7_97_0 among them). It inherited run r's names
 and was stopped once they were found; an earlier start of a third pass
 without that step was stopped in detailed routing to free the cores for it.
+
+Runs u and v: the second pass again, signed off
+-----------------------------------------------
+
+Run u ran the second pass again from run p's first pass with the names
+fixed (flow of a9667b3, 8 threads). It reproduced run r: 4 weak drivers
+buffered, one antenna round, and on the final database the same setup
+(-0.049 ns) as run r. Run v is that database taken through `make signoff`
+from the checkout (records in runs/signoff_v), the run of record:
+
+=========================  ==============  ==============
+Figure (sign-off)          Run p           Run v
+=========================  ==============  ==============
+Verdict                    FAIL            OPEN, 25 pass
+Setup, func, slow          -0.601 ns       -0.049 ns, 1
+Recovery, capture, slow    -1.175 ns       met
+Hold, fast                 -0.096 ns       +0.020 ns
+Slew misses, slow          43              30
+Capacitance misses, slow   45              40
+Clock slew, typical        0.51 ns, 6      0.507 ns, 9
+core_clk insertion, slow   2.931 ns        2.926 ns
+Trunk segments narrow      205 of 2,360    205 of 2,397
+Power                      74.65 mW        74.79 mW
+Worst current density      65.7%           65.9%
+Wire length                3,834,690 um    3,838,310 um
+=========================  ==============  ==============
+
+Sign-off finds no failing item; the open ones are the port rows of the
+routing check (tool), setup on one endpoint by 49 ps, clock slew at 9
+register pins, and 30 slew and 40 capacitance misses, some of them on SRAM
+data pins at the typical and fast corners. The project's own checks pass
+but for the trunk's pin-access stubs: 205 segments of 0.2 um Metal2 where
+the router tapers the trunk rule to reach a cell pin. This OpenROAD build
+has no command to turn the taper off per net.
+
+The third pass (stage 5_8) then ran on run u's second pass: it gave 9
+register groups clock buffers of their own and buffered 2 weak drivers, but
+its repair ended at -0.063 ns before routing, and antenna repair left one
+net over the rule after three rounds. It was not taken to the final
+database, and the routed database stays the second pass (Makefile).

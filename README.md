@@ -8,61 +8,79 @@ blocks on an 8-bit bus at 37.125 MHz. The chip, `venc_chip`, is one flat level
 in IHP SG13G2: an 80-pad ring, 13 SRAM macros and about 33,000 logic cells,
 with the core clock at 115 MHz at the slow corner.
 
-![Placed venc_chip](runs/3_place.png)
+![Final venc_chip](runs/signoff_v/6_final.png)
 
-The picture is the placed database at commit 17661a0 (NUM_CAND 12): band
-store in the south-west with its capture registers in the channels between
-the macro rows, coefficient buffers on the north edge, output FIFO on the east
-edge. Each colour is one unit.
+The picture is the final database of run v (flow of commit a9667b3, cells
+only, wires not drawn): band store in the south-west, two columns of five
+macros with a 200 um gap between them, coefficient buffers on the north
+edge, output FIFO on the east edge. Each colour is one unit.
 
 ## Status
 
-The design is **not signed off**. The latest whole `signoff run` is run m
-(flow of commit fb70d0f, RTL of c3354bc, records in runs/signoff_m and
-runs/route.rst): a timing ECO on the routes of run k, then the final
-database, GDS with seal ring and fill, and sign-off in all four modes at
-the three corners. Its verdict was SIGNOFF FAIL, because the pending list
-of run k had no row for the open nets (parasitics, LVS) and still held rows
-for DRC and the record, which now pass. signoff/pending now lists every
-miss of run m with its figure; the run was not repeated with it. RTL freeze is declared at commit c3354bc: later RTL changes
-need a reason from a report, a review or a failing test.
+The design is **not signed off**. The latest whole `signoff run` is run v
+(scripts of commit a9667b3 with the second ECO pass as the routed
+database, as the Makefile of the commit that records it has it; RTL of
+c3354bc; records in runs/signoff_v and runs/route.rst): the floorplan with a 200 um gap between the band store's
+columns and 90 um channels, routing, two timing ECO passes on the routes,
+each routing every wire again in detail, the final database, GDS with seal
+ring and fill, and sign-off in all four modes at the three corners. Its
+verdict is SIGNOFF OPEN: 25 items pass, none fails, and four are open on
+the pending list (signoff/pending) with their figures. RTL freeze is
+declared at commit c3354bc: later RTL changes need a reason from a report,
+a review or a failing test.
 
-Passed in run m: lock, design, bench (17 of 17), coverage, mutants, size,
+Passed in run v: lock, design, bench (17 of 17), coverage, mutants, size,
 structure, gate-level runs on the final netlist (BIST of all 13 macros with
 stuck cells included), equivalence, RTL against netlist, crossings,
-placement, macros, grid, power (76.5 mW), IR drop (0.79%, limit 1.6%),
-corners, SDC checks, constraints, exceptions, DRC with the density rules,
-the record (runs/signoff.csv) and the goal on segment cycles. LVS passes
-every item but the 97 open nets.
+placement, macros, grid, power (74.79 mW), IR drop (0.61% VDD, 0.64% VSS), corners, SDC checks,
+constraints, exceptions, antennas, parasitics, DRC with the density rules,
+LVS and the goal on segment cycles. Sign-off wrote runs/signoff.csv from it.
 
-| Target | Requirement | Measured in run m |
+Open, each a row of signoff/pending:
+
+- slack: setup misses by 0.049 ns on one endpoint (the packer's write_half
+  to fifo_a_din[27]) in func, capture and mbist at the slow corner; hold and
+  recovery are met in every mode;
+- clocks: 9 register clock pins over the 0.15 ns clock slew limit at the
+  typical corner, worst 0.507 ns at a band-store capture register that the
+  tree hung on an upper clock net with 3,188 um of wire;
+- electrical: 30 slew and 40 capacitance misses at the slow corner, and
+  SRAM data pins over their limits at the typical and fast corners;
+- routing, top_layer (tool): sign-off counts the ports, which are the bond
+  pads on TopMetal2, as nets above Metal5; `make check-routing`
+  (checks/routing_layers.py) stands in for it and passes: every signal and
+  clock wire is on Metal1 to Metal5, and every port pin above Metal5 lies on
+  a bond pad;
+- the project's trunk-width check: 205 of 2,397 core clock trunk segments
+  are under twice the minimum width, all 0.2 um Metal2 stubs where the
+  router tapers the trunk rule to reach a cell pin.
+
+| Target | Requirement | Measured in run v |
 |---|---|---|
 | Logic cells | about 33,000, NUM_CAND 12 to 20 | 33,581 at NUM_CAND 12 (+1.8%), the smallest legal size |
-| Setup, func, slow corner | no negative slack | -6.91 ns on one net that detours round the band store (run k: -7.07 ns); recovery met in func, -0.57 ns in capture |
-| Hold | no negative slack | -0.91 ns at the fast corner, 99 endpoints |
-| Insertion delay | 3.5 ns pad to flop | core_clk 4.170 ns at the slow corner (checks/insertion_delay.tcl) |
-| Core clock trunk | twice minimum width | 258 of 3,186 segments under twice the minimum width |
-| Routing | no DRC, signals on Metal1 to Metal5 | 97 open nets and 198 minimum-area markers left by the ECO; signal wires on Metal1 to Metal5 only (checks/routing_layers.py), ports on the bond pads on TopMetal2 |
-| Antennas | none | 5 nets (worst ratio 416.49 against 200) |
-| DRC | kit deck with density | passes, density included, after the fill of flow/fill.py that adds denser fill in windows under 28% (run k: six windows under 25%) |
-| Electrical, clock slew | limits of the libraries | 197 slew and 56 capacitance misses, no fanout miss; clock slew 0.92 ns at 13 pins |
-| Current density | under 60% of DC limits at 1.25 x power | passes, worst a VSS rail on Metal1 at 83.7% of the derated limit (checks/current_density.py); run k's worst was 85.7% on the same rail, where an earlier edit of this table gave only its TopMetal2 figure |
-| Utilization | 53%, square core | 54.3% (signoff), core 2,328.48 um square, die 3,092.04 um |
+| Setup, slow corner | no negative slack | -0.049 ns on 1 endpoint in func, capture and mbist (run m: -6.91 ns); recovery met |
+| Hold | no negative slack | met, worst +0.020 ns at the fast corner (run m: -0.91 ns) |
+| Insertion delay | 3.5 ns pad to flop | passes: core_clk 2.926, vid_clk 1.887, sys_clk 2.103 ns at the slow corner (checks/insertion_delay.tcl) |
+| Core clock trunk | twice minimum width | 205 of 2,397 segments under twice the minimum width, all pin-access stubs (open) |
+| Routing | no DRC, signals on Metal1 to Metal5 | no open net, no rule marker; signal wires on Metal1 to Metal5 only (checks/routing_layers.py), ports on the bond pads on TopMetal2 |
+| Antennas | none | none |
+| DRC, LVS | kit deck with density; LVS clean | both pass |
+| Electrical, clock slew | limits of the libraries | 30 slew and 40 capacitance misses at the slow corner; clock slew 0.507 ns at 9 pins at the typical corner (open) |
+| IR drop | 1.6% per rail | passes: VDD 0.61%, VSS 0.64% (signoff ir, from its logs) |
+| Current density | under 60% of DC limits at 1.25 x power | passes, worst 65.9% of the derated limit (checks/current_density.py) |
+| Utilization | 53%, square core | 53.83% placed without fill (52.33% with the allowance), core 2,328.48 um square, die 3,092.04 um |
 | Scan | five chains, shift exactly | all five chains (2,276, 2,276, 2,276, 471 and 885 flops) shift exactly on the final netlist (`make check-scan`) |
 | Reset | control outputs known after reset | passes on the final netlist |
 
-Sign-off's routing check counts the chip's ports, the bond pads on
-TopMetal2, as nets above Metal5. That row is pending with a reason that
-starts with 'tool:', and `make check-routing` (checks/routing_layers.py)
-stands in for it: every signal and clock wire is on Metal1 to Metal5, and
-every port pin above Metal5 lies on a bond pad.
-
-The ECO of run m fixed the recovery misses and most of the slew and
-capacitance misses, but it left 97 nets open: trunk nets that were not
-routed again came out of detailed routing with cut wires, for a reason not
-yet found (runs/route.rst). The next work is that cause, and room in the
-band store's channels for the clock and data nets that now detour round the
-macros.
+What changed since run m (runs/route.rst): the ECO on the routes now takes
+every detailed wire off and routes the whole design again in detail, which
+ended the 97 open nets that routing over the kept wires had left; the band
+store's gap and channels were widened, which shortened the global route by
+8% and removed most detours round the macros; a second ECO pass keeps the
+clock wires while it times and buffers weak drivers on failing paths. A
+third pass that gives slow register clock pins their own buffer ran once
+but left an antenna net and was not signed off. The next work is the last
+setup endpoint, the 9 clock pins and the electrical misses, by that pass.
 
 ## Running it
 
@@ -86,7 +104,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | Flow stages into build/venc_chip |
-| `make cts`, `make route` | Clock tree, and routing through the ECO, the reroute and the ECO on the routes |
+| `make cts`, `make route` | Clock tree, and routing through the ECO, the reroute and two ECO passes on the routes |
 | `make final`, `make views`, `make gds`, `make handoff` | Final database, SPEF, LEF, Liberty, GDS |
 | `make signoff` | Whole sign-off run and the project's own scripts |
 | `make model-cases` | Regenerates tests/cases from the reference model |
