@@ -76,7 +76,7 @@ What changed since run m (runs/route.rst): the ECO on the routes now takes
 every detailed wire off and routes the whole design again in detail, which
 ended the 97 open nets that routing over the kept wires had left; the band
 store's gap and channels were widened, which shortened the global route by
-8% and removed most detours round the macros; a second ECO pass keeps the
+8% and halved the nets that detour round the macros (443 to 229); a second ECO pass keeps the
 clock wires while it times and buffers weak drivers on failing paths. A
 third pass that gives slow register clock pins their own buffer ran once
 but left an antenna net and was not signed off. The next work is the last
