@@ -109,16 +109,25 @@ $(BUILD_DIR)/5_7_eco.odb: $(BUILD_DIR)/5_6_eco_slow.spef flow/eco_route.tcl flow
 	test -s $@
 
 # A third pass, which also gives the registers whose clock pin sees a slow
-# edge a clock buffer of their own. It is not yet part of the route: on run
-# u it ended with one antenna net after three rounds and was not signed off
-# (runs/route.rst), so the routed database is still the second pass.
+# edge a clock buffer of their own, and buffers the slew and capacitance
+# misses of the extracted wires
 $(BUILD_DIR)/5_8_eco.odb: $(BUILD_DIR)/5_7_eco_slow.spef flow/eco_route.tcl flow/clock_trunk.tcl
-	$(RUN) env ECO_INPUT=5_7_eco ECO_OUTPUT=5_8_eco ECO_BUFFER_SLEW=$(ECO_BUFFER_SLEW) \
-	    ECO_CLOCK_PIN_SLEW=$(ECO_CLOCK_PIN_SLEW) $(OPENROAD) flow/eco_route.tcl \
+	$(RUN) env ECO_INPUT=5_7_eco ECO_OUTPUT=5_8_eco ECO_BUFFER_SLEW=$(ECO_LATE_BUFFER_SLEW) \
+	    ECO_CLOCK_PIN_SLEW=$(ECO_CLOCK_PIN_SLEW) ECO_ELECTRICAL=$(ECO_ELECTRICAL_MARGIN) $(OPENROAD) flow/eco_route.tcl \
 	    > $(LOG_DIR)/5_8_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_8_eco.log; false)
 	test -s $@
 
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_7_eco.odb
+# A fourth pass, the third's repairs again on the third's routes with a wider
+# electrical margin: on run w, four SRAM outputs that the third pass had
+# left under 90% of their 64 fF limit ended over it once every wire was
+# routed again
+$(BUILD_DIR)/5_9_eco.odb: $(BUILD_DIR)/5_8_eco_slow.spef flow/eco_route.tcl flow/clock_trunk.tcl
+	$(RUN) env ECO_INPUT=5_8_eco ECO_OUTPUT=5_9_eco ECO_BUFFER_SLEW=$(ECO_LATE_BUFFER_SLEW) \
+	    ECO_CLOCK_PIN_SLEW=$(ECO_CLOCK_PIN_SLEW) ECO_ELECTRICAL=$(ECO_LAST_ELECTRICAL_MARGIN) $(OPENROAD) flow/eco_route.tcl \
+	    > $(LOG_DIR)/5_9_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_9_eco.log; false)
+	test -s $@
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_9_eco.odb
 	cp $< $@
 
 # Global routing that finishes despite overflow, to map the congestion

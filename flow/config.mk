@@ -125,6 +125,14 @@ ECO_BUFFER_SLEW ?= 1.0
 # Clock-pin slew at slow from which the third pass buffers a register's clock
 # (the sign-off limit is 0.15 ns at the typical corner)
 ECO_CLOCK_PIN_SLEW ?= 0.15
+# The third pass buffers drivers on failing paths from a lower slew: on run v
+# the last failing path ran through an sg13g2_o21ai_1 with a 0.9996 ns edge
+ECO_LATE_BUFFER_SLEW ?= 0.8
+# Margin under each slew and capacitance limit from which the third pass
+# buffers a pin on the extracted wires
+ECO_ELECTRICAL_MARGIN ?= 0.1
+# and the fourth pass from a wider one
+ECO_LAST_ELECTRICAL_MARGIN ?= 0.15
 
 # Routing
 export DIODE_CELL           = sg13g2_antennanp

@@ -189,6 +189,146 @@ if {[info exists ::env(ECO_CLOCK_PIN_SLEW)]} {
 }
 puts "clock pin buffers added: $clock_pin_buffers"
 
+# A later pass, which sets ECO_ELECTRICAL, buffers the slew and capacitance
+# misses that the extracted wires show. repair_design judges each net by its
+# own Steiner estimate, not by the routed wire: on run u's routes it found 64
+# slew and 78 capacitance misses, inserted 8 buffers, reported none left, and
+# run v then missed 30 slew and 40 capacitance limits at the slow corner on
+# detoured wires and on SRAM data pins. Here each pin over its limit at a
+# loaded corner, or within the margin of it, gets a buffer:
+# - an SRAM input, one beside the pin, which then sees a short stub;
+# - any other load, one at the middle of the net's loads over the limit;
+# - a driver, one beside it, which takes the wire off the driver.
+# The pads' own pins are the board's load, and are left to [[timing.macro_pin]].
+if {[info exists ::env(ECO_ELECTRICAL)]} {
+    # Tighten the limits by the margin while the misses are listed, so that
+    # the pins just under a limit are buffered too. A limit on the design
+    # binds where it is tighter than the Liberty's own: every cell input has
+    # 2.5074 ns at the slow corner, while output capacitance limits run from
+    # 0.3 to 2.4 pF, so a limit on the design would take in the clock tree's
+    # buffers (tried on run u's routes), and only the SRAM outputs get one.
+    set margin $::env(ECO_ELECTRICAL)
+    set sram_outputs [get_pins -quiet -filter "direction == output" *.u_sram/*]
+    set sram_inputs [get_pins -quiet -filter "direction == input" *.u_sram/*]
+    if {[llength $sram_outputs] == 0 || [llength $sram_inputs] == 0} {
+        error "no SRAM pins found for the electrical repair"
+    }
+    set_max_transition [expr {2.5074 * (1.0 - $margin)}] [current_design]
+    set_max_capacitance [expr {0.064 * (1.0 - $margin)}] $sram_outputs
+    tee -file $reports/${output}_electrical.txt {report_check_types -max_slew -max_capacitance -violators}
+    set source [open $reports/${output}_electrical.txt]
+    set listing [read $source]
+    close $source
+    # The SRAM inputs' limit is their Liberty's, 0.595 ns at the slow corner,
+    # which binds before the typical and fast ones on run v
+    foreach pin $sram_inputs {
+        if {[get_property $pin slew_max] > 0.595 * (1.0 - $margin)} {
+            append listing "\n[get_full_name $pin] 0 0 0 (VIOLATED)"
+        }
+    }
+    # Back to the Liberty's limits, which bind below these
+    set_max_transition 100 [current_design]
+    set_max_capacitance 100 $sram_outputs
+    # A pin by its full name: brackets in the instance's name are escaped,
+    # while a bus pin's index stays a subscript
+    proc find_pin {name} {
+        set cut [string last / $name]
+        set inst [string range $name 0 [expr {$cut - 1}]]
+        set port [string range $name [expr {$cut + 1}] end]
+        set pin [get_pins -quiet "[string map {[ \\[ ] \\]} $inst]/$port"]
+        if {[llength $pin] != 1} {
+            error "electrical miss on $name, which is no single pin"
+        }
+        return $pin
+    }
+    set clock_names [dict create]
+    foreach net [clock_nets] {
+        dict set clock_names [$net getName] 1
+    }
+    set driver_pins {}
+    set driver_nets {}
+    set load_pins [dict create]
+    foreach line [split $listing "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line match name]} {
+            continue
+        }
+        set pin [find_pin $name]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set master [[$inst getMaster] getName]
+        set db_net [[sta::sta_to_db_pin $pin] getNet]
+        if {[string match sg13g2_IOPad* $master]} {
+            continue
+        }
+        # The clock tree is left to the clock passes above
+        if {$db_net ne "NULL" && [dict exists $clock_names [$db_net getName]]} {
+            puts "electrical miss on clock pin $name left"
+            continue
+        }
+        set net [get_full_name [get_nets -of_objects $pin]]
+        if {[get_property $pin direction] eq "output"} {
+            if {$net ni $driver_nets} {
+                lappend driver_nets $net
+                lappend driver_pins $name
+            }
+        } else {
+            dict lappend load_pins $net $name
+        }
+    }
+    # A net whose driver is buffered needs no load buffer as well, unless the
+    # load is an SRAM pin
+    set electrical 0
+    foreach name $driver_pins {
+        set driver [find_pin $name]
+        set net [get_nets -of_objects $driver]
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok x y
+        incr electrical
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name ${tag}_elbuf_$electrical -net_name ${tag}_elnet_$electrical
+        puts "electrical buffer after $name"
+    }
+    dict for {net names} $load_pins {
+        set names [lsort -unique $names]
+        set macro_pins {}
+        set cell_pins {}
+        foreach name $names {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects [find_pin $name]]]
+            if {[string match sg13g2_* [[$inst getMaster] getName]]} {
+                lappend cell_pins $name
+            } else {
+                lappend macro_pins $name
+            }
+        }
+        set groups [lmap name $macro_pins {list $name}]
+        if {$net ni $driver_nets && [llength $cell_pins] > 0} {
+            lappend groups $cell_pins
+        }
+        foreach group $groups {
+            # The net may have been renamed by a buffer above: take it from the pins
+            set pins [lmap name $group {find_pin $name}]
+            set sum_x 0
+            set sum_y 0
+            foreach pin $pins {
+                lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set count [llength $pins]
+            incr electrical
+            insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+                -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] \
+                -buffer_name ${tag}_elbuf_$electrical -net_name ${tag}_elnet_$electrical
+            puts "electrical buffer before $group"
+        }
+    }
+    puts "electrical buffers added: $electrical"
+    # The setup repair below would take them out again, since it judges the
+    # new nets by estimate
+    if {$electrical > 0} {
+        set_dont_touch [get_cells ${tag}_elbuf_*]
+    }
+}
+
 # Repair slew, capacitance, setup and hold on the extracted wires
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer" -skip_pin_swap
@@ -249,6 +389,9 @@ tee -file $reports/${output}_capture_repaired.txt {report_wns -digits 3}
 set_case_analysis 0 [get_ports test_mode]
 
 report_timing_state $reports/${output}_repaired.txt
+if {[info exists electrical] && $electrical > 0} {
+    unset_dont_touch [get_cells ${tag}_elbuf_*]
+}
 
 # Legalize only the cells that are new or resized since the snapshot
 proc legalize_changes {snapshot} {
@@ -316,15 +459,44 @@ detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1
 
 # Repair the antennas of the new wires. The wires that the router moves to
 # reach the diodes can break the rule on other nets, as on three nets of a
-# trial of this stage on run k's routes, so repeat up to three rounds.
+# trial of this stage on run k's routes, so repeat for up to four rounds.
+# On a third pass on run u's routes, one net, u_core.u_band_store.stage[78],
+# stayed over the rule through three rounds with a diode added in each: the
+# router joined each diode above the Metal2 wire that gathers the charge.
+# From the second round on, the nets still over the rule lose their wires
+# and are routed afresh with their diodes in place, with a wider margin.
 set antenna_nets -1
-for {set round 1} {$round <= 3 && $antenna_nets != 0} {incr round} {
+for {set round 1} {$round <= 4 && $antenna_nets != 0} {incr round} {
     array unset cell_before
     foreach inst [$block getInsts] {
         set cell_before([$inst getName]) [cell_key $inst]
     }
-    repair_antennas -iterations 5 -ratio_margin 20
+    if {$round == 1} {
+        repair_antennas -iterations 5 -ratio_margin 20
+    } else {
+        repair_antennas -iterations 5 -ratio_margin 50
+    }
     legalize_changes cell_before
+    if {$round > 1} {
+        set source [open $reports/${output}_antenna.rpt]
+        foreach line [split [read $source] "\n"] {
+            if {[regexp {^Net: (\S+)} $line match name]} {
+                # The database keeps the report's escapes in some names
+                set net [$block findNet $name]
+                if {$net eq "NULL"} {
+                    set net [$block findNet [string map {\\ {}} $name]]
+                }
+                if {$net eq "NULL"} {
+                    error "antenna report names $name, which is no net"
+                }
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    puts "antenna round $round: $name routed afresh"
+                }
+            }
+        }
+        close $source
+    }
     detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1
     set antenna_nets [check_antennas -report_file $reports/${output}_antenna.rpt]
     puts "antenna round $round: $antenna_nets nets over the rule"

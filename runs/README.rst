@@ -28,6 +28,7 @@ eco_q                  12        final      -0.055       -0.055    -0.151    0  
 run_r                  12        signoff    -0.049       -0.049    met       0         0      void, see rst   route.rst
 run_v                  12        signoff    -0.049       -0.049    +0.020    0         0      1,020,950       signoff_v/summary.txt
 eco_u3                 12        droute     -0.063 rep.  n/a       n/a       0         1 ant  n/a             route.rst
+run_w                  12        signoff    +0.139       0.000     +0.005    0         0      1,023,735       signoff_w/summary.txt
 =====================  ========  =========  ===========  ========  ========  ========  =====  ==============  ====================
 
 The placed runs report WNS as 0.000 when no path fails; the worst slack of
@@ -39,4 +40,6 @@ parasitics items only. eco_q's figures are from the final stage's own report
 (both corners in one session; -0.151 ns is its worst hold of either corner).
 Run v is run u's second pass signed off; eco_u3 is run u's third pass, whose
 WNS is the repair's own figure before detailed routing, and which ended with
-one antenna net. eco_2 stopped in detailed routing (DRT-0206).
+one antenna net. eco_2 stopped in detailed routing (DRT-0206). Run w is
+the third pass on run u's second pass, signed off; its verdict FAIL came from
+two stale pending rows (route.rst).

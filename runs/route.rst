@@ -454,3 +454,67 @@ register groups clock buffers of their own and buffered 2 weak drivers, but
 its repair ended at -0.063 ns before routing, and antenna repair left one
 net over the rule after three rounds. It was not taken to the final
 database, and the routed database stays the second pass (Makefile).
+
+Run w: the third pass, with the electrical misses buffered
+----------------------------------------------------------
+
+Run v's 5_7 log shows why its electrical misses stood: repair_design found
+64 slew and 78 capacitance misses on the extracted wires, inserted 8
+buffers and reported none left (``Remaining 0``), because it judges each
+net by its own Steiner estimate, not by the routed wire that the SPEF
+holds, and the nets it buffers then have no parasitics at all
+(EST-0027). Its setup repair failed on the last path the same way
+(RSZ-0075 on every driver), where an ``sg13g2_o21ai_1`` drove 60 fF with a
+0.9996 ns edge, just under the second pass's 1.0 ns buffering threshold.
+
+The third pass (stage 5_8, flow of this commit) now also buffers each pin
+that the extracted wires put over its limit, or within 10% of it, at either
+loaded corner: a buffer beside an SRAM input, one after a driver, and one
+at the middle of other loads over the limit; clock nets are left to the
+clock passes. The buffers are kept from the setup repair, which would take
+them out again on its estimate. From 0.8 ns it also buffers weak drivers
+on failing paths, and the registers whose clock pin sees more than 0.15 ns
+at the slow corner get a clock buffer of their own. On run u's second
+pass it added 9 clock-pin buffers, 113 electrical buffers (46 after drivers,
+33 of them SRAM outputs, and 67 before SRAM inputs) and 3 driver buffers.
+A first try of the listing with a capacitance limit on the whole design
+took in 148 outputs of large buffers, the clock tree's among them, whose
+Liberty limits run to 2.4 pF: only the SRAM outputs now get a tighter limit.
+
+Antenna repair left one net in its first round (net3575 at fanout3562/A);
+the second round, with a ratio margin of 50, cleared it. The same stage on
+run u had kept stage[78] over the rule through three rounds at a margin of
+20.
+
+Run w is that database through ``make signoff`` (records in
+runs/signoff_w):
+
+=========================  ==============  ==============
+Figure (sign-off)          Run v           Run w
+=========================  ==============  ==============
+Verdict                    OPEN, 25 pass   FAIL, 25 pass
+Setup, func, slow          -0.049 ns, 1    +0.139 ns
+Hold, fast                 +0.020 ns       +0.005 ns
+Slew misses, slow          30              0
+Capacitance misses, slow   40              4 (SRAM outputs)
+Misses, typical and fast   SRAM pins       none
+Clock slew, typical        0.507 ns, 9     none over 0.15
+core_clk insertion, slow   2.926 ns        2.948 ns
+Trunk segments narrow      205 of 2,397    223 of 2,433
+Power                      74.79 mW        74.87 mW
+Wire length                3,838,310 um    3,838,010 um
+=========================  ==============  ==============
+
+The verdict is FAIL only because the pending rows for slack and clocks were
+still listed while nothing failed under them ("nothing fails under the
+pending row: remove the row"). Four SRAM outputs that the pass had left
+under 57.6 fF on the second pass's routes ended between 64 and 70.3 fF
+once every wire was routed again: bs_b2 A_DOUT[63] (70.29 fF), bs_a1
+A_DOUT[13] (69.05 fF), bs_a4 A_DOUT[52] and bs_b4 A_DOUT[54].
+
+Two of the project's items failed in that ``make signoff`` for a reason of
+the run's own folder, which was set up by hand from run u's stages and
+lacked reports/scan_chains.txt and reports/floorplan_size.txt that the scan
+and floorplan stages write: the scan shift and floorplan checks stopped on
+the missing files. With the two reports copied from run u, whose stages
+made them, both passed on run w's final database (runs/signoff_w/scan_shift.txt).
