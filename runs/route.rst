@@ -518,3 +518,49 @@ lacked reports/scan_chains.txt and reports/floorplan_size.txt that the scan
 and floorplan stages write: the scan shift and floorplan checks stopped on
 the missing files. With the two reports copied from run u, whose stages
 made them, both passed on run w's final database (runs/signoff_w/scan_shift.txt).
+
+Run x: the fourth pass
+----------------------
+
+The fourth pass (stage 5_9, flow of commit 97d2342, 8 threads) ran the
+third pass's repairs again on run w's routes, with a 15% margin on the SRAM
+outputs. Its first try stopped in the second antenna round: the antenna
+report names a net with the escapes that the database keeps in its name
+(``u_core.u_band_store.stage\[76\]``), and the stage looked it up without
+them. It now looks the name up as written first. Run again, the pass added
+35 buffers (the four SRAM outputs over their limit and 28 SRAM inputs
+within 15% of theirs, among them) and 17 hold buffers; antenna repair took
+two rounds. Run x is that database through ``make signoff`` (records in
+runs/signoff_x):
+
+=========================  ==============  ==============
+Figure (sign-off)          Run w           Run x
+=========================  ==============  ==============
+Verdict                    FAIL, 25 pass   OPEN, 27 pass
+Setup, func, slow          +0.139 ns       +0.135 ns
+Hold, fast                 +0.005 ns       +0.054 ns
+Slew misses, slow          0               0
+Capacitance misses, slow   4 (SRAM)        4
+Clock slew, typical        none over       none over
+core_clk insertion, slow   2.948 ns        2.960 ns
+Trunk segments narrow      223 of 2,433    217 of 2,392
+Power                      74.87 mW        74.87 mW
+Wire length                3,838,010 um    3,837,030 um
+=========================  ==============  ==============
+
+The four SRAM outputs of run w pass; four other pins now miss by a little:
+load_slew10754/X (315.2 fF against 300), wire11169/X (305 fF), and two
+SRAM outputs, cb1 A_DOUT[61] and bs_a2 A_DOUT[15], just over 64 fF. None
+was over its limit, or within the margin, on run w's routes. Every pass
+routes every wire again in detail, and the new routes move wires enough
+that a pin close to its limit can end over it: SRAM outputs grew by up to
+22% from one pass to the next. Routing only the changed nets over the kept
+wires is what cut the trunk's wires in run m, so the remedy tried next is
+to list the misses on wires heavier than extracted.
+
+All the project's own checks pass on run x but the trunk-width check (217
+of 2,392 segments, pin-access tapers). The detailed router makes those
+tapers within three tracks of each pin that a net with a non-default rule
+reaches (its AUTO_TAPER_NDR_NETS setting, read in OpenROAD's source);
+neither this build's Tcl commands nor its Python module expose the
+setting.

@@ -8,77 +8,79 @@ blocks on an 8-bit bus at 37.125 MHz. The chip, `venc_chip`, is one flat level
 in IHP SG13G2: an 80-pad ring, 13 SRAM macros and about 33,000 logic cells,
 with the core clock at 115 MHz at the slow corner.
 
-![Final venc_chip](runs/signoff_v/6_final.png)
+![Final venc_chip](runs/signoff_x/6_final.png)
 
-The picture is the final database of run v (flow of commit a9667b3, cells
-only, wires not drawn; run w adds only buffers to it): band store in the south-west, two columns of five
+The picture is the final database of run x (flow of commit 97d2342, cells
+only, wires not drawn): band store in the south-west, two columns of five
 macros with a 200 um gap between them, coefficient buffers on the north
 edge, output FIFO on the east edge. Each colour is one unit.
 
 ## Status
 
-The design is **not signed off**. The latest whole `signoff run` is run w
-(scripts of the commit that records it, with the third ECO pass, stage
-5_8, as the routed database; RTL of c3354bc; records in runs/signoff_w and
-runs/route.rst): the floorplan with a 200 um gap between the band store's
-columns and 90 um channels, routing, three timing ECO passes on the routes,
-each routing every wire again in detail, the final database, GDS with seal
-ring and fill, and sign-off in all four modes at the three corners. Its
-verdict is SIGNOFF FAIL, only because two pending rows, slack and clocks,
-were still listed while nothing failed under them; they are now removed.
-25 items pass, and two are open on the pending list (signoff/pending) with
-their figures. RTL freeze is declared at commit c3354bc: later RTL changes
-need a reason from a report, a review or a failing test.
+The design is **not signed off**. The latest whole `signoff run` is run x
+(flow of commit 97d2342, whose route ends with the fourth ECO pass, stage
+5_9; RTL of c3354bc; records in runs/signoff_x and runs/route.rst): the
+floorplan with a 200 um gap between the band store's columns and 90 um
+channels, routing, four timing ECO passes on the routes, each routing every
+wire again in detail, the final database, GDS with seal ring and fill, and
+sign-off in all four modes at the three corners. Its verdict is SIGNOFF
+OPEN: 27 items pass, none fails, and two are open on the pending list
+(signoff/pending) with their figures. RTL freeze is declared at commit
+c3354bc: later RTL changes need a reason from a report, a review or a
+failing test.
 
-Passed in run w: lock, design, bench (17 of 17), coverage, mutants, size,
+Passed in run x: lock, design, bench (17 of 17), coverage, mutants, size,
 structure, gate-level runs on the final netlist (BIST of all 13 macros with
 stuck cells included), equivalence, RTL against netlist, crossings,
-placement, macros, grid, power (74.87 mW), IR drop (0.64% on the worse rail), corners, SDC checks,
-constraints, exceptions, antennas, parasitics, DRC with the density rules,
-LVS, the goal on segment cycles, and now setup and hold in every mode
-(setup +0.139 ns at the slow corner, hold +0.005 ns at the fast corner) and
-clock slew. Sign-off wrote runs/signoff.csv from it.
+placement, macros, grid, power (74.87 mW), IR drop (0.64% on the worse
+rail), corners, SDC checks, constraints, exceptions, antennas, parasitics,
+DRC with the density rules, LVS, the goal on segment cycles, setup and hold
+in every mode (setup +0.135 ns at the slow corner, hold +0.054 ns at the
+fast corner) and clock slew. Sign-off wrote runs/signoff.csv from it.
 
 Open, each a row of signoff/pending:
 
-- electrical: 4 SRAM outputs over their 64 fF capacitance limit at the slow
-  corner, worst 70.29 fF; no slew miss is left, and nothing at the typical
-  and fast corners. A fourth ECO pass (stage 5_9) buffers them;
+- electrical: 4 capacitance misses at the slow corner, worst load_slew10754
+  at 315.2 fF against 300 fF, wire11169 at 305 fF, and two SRAM outputs
+  just over 64 fF; no slew miss, and nothing at the typical and fast
+  corners. Each pass routes every wire again, and pins that a pass left
+  under their limits end over them; the next step is to list the misses on
+  wires heavier than extracted;
 - routing, top_layer (tool): sign-off counts the ports, which are the bond
   pads on TopMetal2, as nets above Metal5; `make check-routing`
   (checks/routing_layers.py) stands in for it and passes: every signal and
   clock wire is on Metal1 to Metal5, and every port pin above Metal5 lies on
-  a bond pad. Tried again with signoff 1.6d on runs v and w;
-- the project's trunk-width check: 223 of 2,433 core clock trunk segments
+  a bond pad. Tried again with signoff 1.6d on runs v, w and x;
+- the project's trunk-width check: 217 of 2,392 core clock trunk segments
   are under twice the minimum width, all 0.2 um stubs where the detailed
   router tapers the trunk rule within three tracks of a cell pin, a setting
   that this OpenROAD build does not expose.
 
-| Target | Requirement | Measured in run w |
+| Target | Requirement | Measured in run x |
 |---|---|---|
 | Logic cells | about 33,000, NUM_CAND 12 to 20 | 33,581 at NUM_CAND 12 (+1.8%), the smallest legal size |
-| Setup, slow corner | no negative slack | met, worst +0.139 ns in func, capture and mbist (run v: -0.049 ns); recovery met |
-| Hold | no negative slack | met, worst +0.005 ns at the fast corner (run v: +0.020 ns) |
-| Insertion delay | 3.5 ns pad to flop | passes: core_clk 2.948 ns at the slow corner, vid_clk and sys_clk under it (checks/insertion_delay.tcl) |
-| Core clock trunk | twice minimum width | 223 of 2,433 segments under twice the minimum width, all pin-access tapers (open) |
+| Setup, slow corner | no negative slack | met, worst +0.135 ns in func, capture and mbist (run v: -0.049 ns); recovery met |
+| Hold | no negative slack | met, worst +0.054 ns at the fast corner |
+| Insertion delay | 3.5 ns pad to flop | passes: core_clk 2.960 ns at the slow corner, vid_clk and sys_clk under it (checks/insertion_delay.tcl) |
+| Core clock trunk | twice minimum width | 217 of 2,392 segments under twice the minimum width, all pin-access tapers (open) |
 | Routing | no DRC, signals on Metal1 to Metal5 | no open net, no rule marker; signal wires on Metal1 to Metal5 only (checks/routing_layers.py), ports on the bond pads on TopMetal2 |
 | Antennas | none | none |
 | DRC, LVS | kit deck with density; LVS clean | both pass |
-| Electrical, clock slew | limits of the libraries | 4 SRAM outputs over 64 fF at the slow corner (open); no slew miss; clock slew passes (run v: 30 slew, 40 capacitance misses, 9 clock pins) |
+| Electrical, clock slew | limits of the libraries | 4 capacitance misses at the slow corner, worst 315.2 fF against 300 fF (open); no slew miss; clock slew passes (run v: 30 slew, 40 capacitance misses, 9 clock pins) |
 | IR drop | 1.6% per rail | passes: worst rail 0.64% (signoff ir) |
-| Current density | under 60% of DC limits at 1.25 x power | passes (checks/current_density.py, runs/signoff_w/current_density.txt) |
-| Utilization | 53%, square core | 53.88% in run w's final database (signoff's figure; run v 53.83%), core 2,328.48 um square, die 3,092.04 um |
-| Scan | five chains, shift exactly | all five chains (2,276, 2,276, 2,276, 471 and 885 flops) shift exactly on run w's final netlist (`make check-scan`) |
+| Current density | under 60% of DC limits at 1.25 x power | passes, worst 64.7% of the derated limit on Metal1 (checks/current_density.py) |
+| Utilization | 53%, square core | 53.90% in run x's final database (signoff's figure), core 2,328.48 um square, die 3,092.04 um |
+| Scan | five chains, shift exactly | all five chains (2,276, 2,276, 2,276, 471 and 885 flops) shift exactly on run x's final netlist (`make check-scan`) |
 | Reset | control outputs known after reset | passes on the final netlist |
 
 What changed since run v (runs/route.rst): the ECO's repair_design judged
 each net by its own estimate, not by the routed wire, and reported no miss
-left while 70 stood; the third pass now buffers every pin that the
+left while 70 stood. The third pass (run w) now buffers every pin that the
 extracted wires put over its limit or within 10% of it, gives registers
 whose clock pin sees a slow edge their own clock buffer, and buffers weak
-drivers on failing paths from 0.8 ns. In run w's `make signoff`, the scan
-shift and floorplan items failed on two reports missing from the run's
-hand-made folder; both passed when run again with them (runs/route.rst).
+drivers on failing paths from 0.8 ns; that closed setup, hold and clock
+slew. A fourth pass (run x) buffered what the third pass's routes put over
+the limits.
 
 ## Running it
 
