@@ -215,6 +215,24 @@ if {[info exists ::env(ECO_ELECTRICAL)]} {
     }
     set_max_transition [expr {2.5074 * (1.0 - $margin)}] [current_design]
     set_max_capacitance [expr {0.064 * (1.0 - $margin)}] $sram_outputs
+    # A pass that also sets ECO_WIRE_MARGIN lists the misses on slow-corner
+    # wires that much heavier than extracted. Every pass routes every wire
+    # again, and on run x eight pins that the third and fourth passes had
+    # left under their limits ended over them, SRAM outputs by up to 22%.
+    if {[info exists ::env(ECO_WIRE_MARGIN)]} {
+        set source [open $build/${input}_slow.spef]
+        set text [read $source]
+        close $source
+        set scale [expr {1.12 * (1.0 + $::env(ECO_WIRE_MARGIN))}]
+        if {![regsub -line {^\*C_UNIT 1.12 PF$} $text "*C_UNIT $scale PF" text]} {
+            error "$build/${input}_slow.spef has no line *C_UNIT 1.12 PF to scale"
+        }
+        set target [open $build/${output}_heavy.spef w]
+        puts -nonewline $target $text
+        close $target
+        unset text
+        read_spef -corner slow $build/${output}_heavy.spef
+    }
     tee -file $reports/${output}_electrical.txt {report_check_types -max_slew -max_capacitance -violators}
     set source [open $reports/${output}_electrical.txt]
     set listing [read $source]
@@ -226,9 +244,14 @@ if {[info exists ::env(ECO_ELECTRICAL)]} {
             append listing "\n[get_full_name $pin] 0 0 0 (VIOLATED)"
         }
     }
-    # Back to the Liberty's limits, which bind below these
+    # Back to the Liberty's limits, which bind below these, and to the
+    # extracted wires
     set_max_transition 100 [current_design]
     set_max_capacitance 100 $sram_outputs
+    if {[info exists ::env(ECO_WIRE_MARGIN)]} {
+        read_spef -corner slow $build/${input}_slow.spef
+        file delete $build/${output}_heavy.spef
+    }
     # A pin by its full name: brackets in the instance's name are escaped,
     # while a bus pin's index stays a subscript
     proc find_pin {name} {
@@ -376,7 +399,20 @@ if {[info exists ::env(ECO_BUFFER_SLEW)]} {
     puts "weak drivers buffered: [llength $buffered]"
     repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer" -skip_pin_swap
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# The hold repair cannot put a buffer before a load that is kept from
+# change, and stops (RSZ-3009, on the fourth pass's first try with heavier
+# wires, where a hold miss ended at an SRAM input behind one of the
+# electrical buffers). It then runs again with those buffers released, and
+# they are kept again for the capture mode's setup repair.
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN)} message]} {
+    if {![info exists electrical] || $electrical == 0} {
+        error $message
+    }
+    puts "hold repair stopped: $message; the electrical buffers are released and it runs again"
+    unset_dont_touch [get_cells ${tag}_elbuf_*]
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    set_dont_touch [get_cells ${tag}_elbuf_*]
+}
 
 # Scan capture mode differs from the functional one only in test_mode,
 # which takes rst_n past the reset synchronizers to every register's reset
@@ -465,6 +501,9 @@ detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1
 # router joined each diode above the Metal2 wire that gathers the charge.
 # From the second round on, the nets still over the rule lose their wires
 # and are routed afresh with their diodes in place, with a wider margin.
+# repair_antennas itself takes the wires off each net that it gives a
+# diode (on runs w and x the loop below found none left to take off); the
+# loop covers a net that it passes over.
 set antenna_nets -1
 for {set round 1} {$round <= 4 && $antenna_nets != 0} {incr round} {
     array unset cell_before
