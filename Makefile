@@ -117,14 +117,17 @@ $(BUILD_DIR)/5_8_eco.odb: $(BUILD_DIR)/5_7_eco_slow.spef flow/eco_route.tcl flow
 	    > $(LOG_DIR)/5_8_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_8_eco.log; false)
 	test -s $@
 
-# A fourth pass, the third's repairs again on the third's routes, with the
-# electrical misses listed on heavier wires: on run w, four SRAM outputs
-# that the third pass had left under 90% of their 64 fF limit ended over it
-# once every wire was routed again, and on run x four other pins did so
+# A fourth pass, the third's repairs again on the third's routes with a wider
+# electrical margin: on run w, four SRAM outputs that the third pass had
+# left under 90% of their 64 fF limit ended over it once every wire was
+# routed again. Listing the misses on heavier wires instead (make
+# ECO_LAST_WIRE_MARGIN=0.2 ECO_LAST_ELECTRICAL_MARGIN=0.0, run y) cleared
+# the capacitance misses but broke the antenna rule on one net, so the pass
+# keeps run x's settings (runs/route.rst).
 $(BUILD_DIR)/5_9_eco.odb: $(BUILD_DIR)/5_8_eco_slow.spef flow/eco_route.tcl flow/clock_trunk.tcl
 	$(RUN) env ECO_INPUT=5_8_eco ECO_OUTPUT=5_9_eco ECO_BUFFER_SLEW=$(ECO_LATE_BUFFER_SLEW) \
 	    ECO_CLOCK_PIN_SLEW=$(ECO_CLOCK_PIN_SLEW) ECO_ELECTRICAL=$(ECO_LAST_ELECTRICAL_MARGIN) \
-	    ECO_WIRE_MARGIN=$(ECO_LAST_WIRE_MARGIN) $(OPENROAD) flow/eco_route.tcl \
+	    $(if $(ECO_LAST_WIRE_MARGIN),ECO_WIRE_MARGIN=$(ECO_LAST_WIRE_MARGIN)) $(OPENROAD) flow/eco_route.tcl \
 	    > $(LOG_DIR)/5_9_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_9_eco.log; false)
 	test -s $@
 

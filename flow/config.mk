@@ -131,11 +131,11 @@ ECO_LATE_BUFFER_SLEW ?= 0.8
 # Margin under each slew and capacitance limit from which the third pass
 # buffers a pin on the extracted wires
 ECO_ELECTRICAL_MARGIN ?= 0.1
-# The fourth pass lists the misses at the limits themselves, on slow-corner
-# wires 20% heavier than extracted, since its detailed routing moves wires
-# too (run x: SRAM outputs grew by up to 22% from one pass to the next)
-ECO_LAST_ELECTRICAL_MARGIN ?= 0.0
-ECO_LAST_WIRE_MARGIN ?= 0.2
+# and the fourth pass from a wider one. It can instead list the misses on
+# slow-corner wires heavier than extracted by ECO_LAST_WIRE_MARGIN (run y
+# with 0.2 and a margin of 0.0: runs/route.rst); empty leaves that out.
+ECO_LAST_ELECTRICAL_MARGIN ?= 0.15
+ECO_LAST_WIRE_MARGIN ?=
 
 # Routing
 export DIODE_CELL           = sg13g2_antennanp

@@ -30,6 +30,7 @@ run_v                  12        signoff    -0.049       -0.049    +0.020    0  
 eco_u3                 12        droute     -0.063 rep.  n/a       n/a       0         1 ant  n/a             route.rst
 run_w                  12        signoff    +0.139       0.000     +0.005    0         0      1,023,735       signoff_w/summary.txt
 run_x                  12        signoff    +0.135       0.000     +0.054    0         0      1,024,672       signoff_x/summary.txt
+run_y                  12        signoff    +0.047       0.000     +0.002    0         1 ant  1,026,275       signoff_y/summary.txt
 =====================  ========  =========  ===========  ========  ========  ========  =====  ==============  ====================
 
 The placed runs report WNS as 0.000 when no path fails; the worst slack of
@@ -44,4 +45,5 @@ WNS is the repair's own figure before detailed routing, and which ended with
 one antenna net. eco_2 stopped in detailed routing (DRT-0206). Run w is
 the third pass on run u's second pass, signed off; its verdict FAIL came from
 two stale pending rows (route.rst). Run x is the fourth pass on run w's
-third, signed off.
+third, signed off, the run of record. Run y is the fourth pass on heavier
+wires, a failed attempt (one antenna net); its DRC column counts that net.

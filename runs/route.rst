@@ -564,3 +564,44 @@ tapers within three tracks of each pin that a net with a non-default rule
 reaches (its AUTO_TAPER_NDR_NETS setting, read in OpenROAD's source);
 neither this build's Tcl commands nor its Python module expose the
 setting.
+
+Run y: the fourth pass on heavier wires
+---------------------------------------
+
+Run y ran the fourth pass again on run w's third pass (flow of commit
+ee56c4f, 8 threads), listing the misses at the limits themselves on
+slow-corner wires 20% heavier than extracted. It added 94 electrical
+buffers (66 after drivers, 26 of them SRAM outputs, and 28 before SRAM
+inputs). Its first try stopped in hold repair (RSZ-3009, "insertBufferBeforeLoads:
+no loads specified") where a hold miss ended behind one of those buffers,
+which are kept from change during the repairs; the hold repair now runs
+again with them released. Run again, it added 19 hold buffers, but antenna
+repair put 38 diodes in, found 7 nets over the rule after the first round,
+and left u_core.u_band_store.stage[78] over it after all four rounds, as
+the third pass had on run u. Run y is that database through
+``make signoff``:
+
+=========================  ==============  ==============
+Figure (sign-off)          Run x           Run y
+=========================  ==============  ==============
+Verdict                    OPEN, 27 pass   FAIL, 26 pass
+Setup, func, slow          +0.135 ns       +0.047 ns
+Hold, fast                 +0.054 ns       +0.002 ns
+Capacitance misses, slow   4               0
+Slew misses, slow          0               1 (0.5955 ns at 0.5952)
+Antenna                    none            1 net, ratio 271.76 at 200
+Power                      74.87 mW        74.88 mW
+Cell area                  1,024,672 um2   1,026,275 um2
+=========================  ==============  ==============
+
+The capacitance misses are gone, but the route broke the antenna rule on
+one net, and one SRAM input (ofifo A_DIN[23]) missed its slew limit by
+0.3 ps; setup and hold lost most of their margin. An antenna break is worse
+than run x's capacitance misses of up to 5%, so run x stays the run of
+record, and the Makefile's fourth pass keeps run x's settings (the listing
+on heavier wires stays in flow/eco_route.tcl behind ECO_WIRE_MARGIN). This
+is the third attempt on the electrical misses (a 10% margin in run w, 15%
+in run x, heavier wires in run y) that left some: every pass routes every
+wire again in detail, which moves wires enough to put a pin near its limit
+over it, and routing only the changed nets over kept wires cut the trunk's
+wires in run m. The misses stay on the pending list with run x's figures.

@@ -43,9 +43,15 @@ Open, each a row of signoff/pending:
 - electrical: 4 capacitance misses at the slow corner, worst load_slew10754
   at 315.2 fF against 300 fF, wire11169 at 305 fF, and two SRAM outputs
   just over 64 fF; no slew miss, and nothing at the typical and fast
-  corners. Each pass routes every wire again, and pins that a pass left
-  under their limits end over them; the next step is to list the misses on
-  wires heavier than extracted;
+  corners. Three attempts have left some misses: a 10% margin under each
+  limit (run w: 4 SRAM outputs), 15% (run x: the 4 pins above), and a
+  listing on wires 20% heavier than extracted (run y: no capacitance miss,
+  but one SRAM input 0.3 ps over its slew limit, one antenna net over the
+  rule, and setup and hold down to +0.047 and +0.002 ns, so run x stays the
+  run of record). What limits it: every ECO pass routes every wire again in
+  detail, which moves wires enough to put a pin near its limit over it,
+  and routing only the changed nets over the kept wires cut the trunk's
+  wires in run m;
 - routing, top_layer (tool): sign-off counts the ports, which are the bond
   pads on TopMetal2, as nets above Metal5; `make check-routing`
   (checks/routing_layers.py) stands in for it and passes: every signal and
@@ -80,7 +86,9 @@ extracted wires put over its limit or within 10% of it, gives registers
 whose clock pin sees a slow edge their own clock buffer, and buffers weak
 drivers on failing paths from 0.8 ns; that closed setup, hold and clock
 slew. A fourth pass (run x) buffered what the third pass's routes put over
-the limits.
+the limits. Run y tried that pass on heavier wires and is recorded as a
+failed attempt (runs/signoff_y); the Makefile keeps run x's settings, and
+the flow at this commit rebuilds run x.
 
 ## Running it
 
