@@ -17,17 +17,18 @@ edge, output FIFO on the east edge. Each colour is one unit.
 
 ## Status
 
-The design is **not signed off**. The latest whole `signoff run` is run x
-(flow of commit 97d2342, whose route ends with the fourth ECO pass, stage
-5_9; RTL of c3354bc; records in runs/signoff_x and runs/route.rst): the
+The design is **not signed off**. The whole `signoff run` of record is run
+x (flow of commit 97d2342, whose route ends with the fourth ECO pass, stage
+5_9, and which the flow of this commit rebuilds; RTL of c3354bc; records in runs/signoff_x and runs/route.rst): the
 floorplan with a 200 um gap between the band store's columns and 90 um
 channels, routing, four timing ECO passes on the routes, each routing every
 wire again in detail, the final database, GDS with seal ring and fill, and
 sign-off in all four modes at the three corners. Its verdict is SIGNOFF
 OPEN: 27 items pass, none fails, and two are open on the pending list
-(signoff/pending) with their figures. RTL freeze is declared at commit
-c3354bc: later RTL changes need a reason from a report, a review or a
-failing test.
+(signoff/pending) with their figures. A later whole run, run y, tried the
+fourth pass on heavier wires and failed on one antenna net (below). RTL
+freeze is declared at commit c3354bc: later RTL changes need a reason
+from a report, a review or a failing test.
 
 Passed in run x: lock, design, bench (17 of 17), coverage, mutants, size,
 structure, gate-level runs on the final netlist (BIST of all 13 macros with
