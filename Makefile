@@ -131,7 +131,14 @@ $(BUILD_DIR)/5_9_eco.odb: $(BUILD_DIR)/5_8_eco_slow.spef flow/eco_route.tcl flow
 	    > $(LOG_DIR)/5_9_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_9_eco.log; false)
 	test -s $@
 
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_9_eco.odb
+# A last pass that mends the remaining electrical misses on the fourth
+# pass's own wires and routes only the nets that it changes
+$(BUILD_DIR)/5_10_eco.odb: $(BUILD_DIR)/5_9_eco_slow.spef flow/eco_spot.tcl flow/clock_trunk.tcl
+	$(RUN) env ECO_INPUT=5_9_eco ECO_OUTPUT=5_10_eco ECO_SPOT_MARGIN=$(ECO_SPOT_MARGIN) $(OPENROAD) flow/eco_spot.tcl \
+	    > $(LOG_DIR)/5_10_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_10_eco.log; false)
+	test -s $@
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_10_eco.odb
 	cp $< $@
 
 # Global routing that finishes despite overflow, to map the congestion

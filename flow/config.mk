@@ -136,6 +136,9 @@ ECO_ELECTRICAL_MARGIN ?= 0.1
 # with 0.2 and a margin of 0.0: runs/route.rst); empty leaves that out.
 ECO_LAST_ELECTRICAL_MARGIN ?= 0.15
 ECO_LAST_WIRE_MARGIN ?=
+# The last pass lists the electrical misses on slow-corner wires this much
+# heavier than extracted, since only the nets that it changes are routed again
+ECO_SPOT_MARGIN ?= 0.05
 
 # Routing
 export DIODE_CELL           = sg13g2_antennanp
