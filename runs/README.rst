@@ -31,6 +31,8 @@ eco_u3                 12        droute     -0.063 rep.  n/a       n/a       0  
 run_w                  12        signoff    +0.139       0.000     +0.005    0         0      1,023,735       signoff_w/summary.txt
 run_x                  12        signoff    +0.135       0.000     +0.054    0         0      1,024,672       signoff_x/summary.txt
 run_y                  12        signoff    +0.047       0.000     +0.002    0         1 ant  1,026,275       signoff_y/summary.txt
+eco_z1                 12        droute     not timed    n/a       n/a       0         98 cut n/a             route.rst
+run_z                  12        signoff    +0.135       0.000     +0.046    0         0      1,024,880       signoff_z/summary.txt
 =====================  ========  =========  ===========  ========  ========  ========  =====  ==============  ====================
 
 The placed runs report WNS as 0.000 when no path fails; the worst slack of
@@ -45,5 +47,8 @@ WNS is the repair's own figure before detailed routing, and which ended with
 one antenna net. eco_2 stopped in detailed routing (DRT-0206). Run w is
 the third pass on run u's second pass, signed off; its verdict FAIL came from
 two stale pending rows (route.rst). Run x is the fourth pass on run w's
-third, signed off, the run of record. Run y is the fourth pass on heavier
+third, signed off. Run y is the fourth pass on heavier
 wires, a failed attempt (one antenna net); its DRC column counts that net.
+eco_z1 is the fifth pass on run x's fourth, routed over every kept wire,
+which stopped on 98 cut trunk nets (its DRC column). Run z is the fifth
+pass with the trunk routed afresh, signed off, the run of record.

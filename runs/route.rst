@@ -605,3 +605,61 @@ in run x, heavier wires in run y) that left some: every pass routes every
 wire again in detail, which moves wires enough to put a pin near its limit
 over it, and routing only the changed nets over kept wires cut the trunk's
 wires in run m. The misses stay on the pending list with run x's figures.
+
+Run z: a last pass over kept wires
+----------------------------------
+
+Each of the four passes routes every wire again in detail, so a pin that a
+pass leaves just under its limit can end over it. A fifth pass, stage
+5_10_eco (flow/eco_spot.tcl), changes only the pins that miss and routes
+only the nets that it changes. It lists the slew and capacitance misses on
+slow-corner wires 5% heavier than extracted, with the SRAM outputs held to
+64 fF, sizes a weak buffer up fourfold (sg13g2_buf_1 to sg13g2_buf_4, whose
+limit is 1.2 pF instead of 0.3 pF), and puts an sg13g2_buf_4 beside any
+other driver and beside each load with a slow edge. A buffer beside an SRAM
+output leaves the macro a short stub. Neither repair_design nor
+repair_timing runs, so nothing else changes.
+
+On run x's routes the pass resized load_slew10754 and wire11169, which
+drove 315.2 fF and 305 fF from an sg13g2_buf_1, and added 13 buffers: ten
+after SRAM outputs, two after registers and one before an SRAM input
+(bs_b2 A_BIST_EN). 32 nets changed.
+
+A first trial routed those nets in detail over all the kept wires. The
+router again cut the trunk: 98 of its 193 nets came out more than 5% shorter
+than before (clknet_5_10_0_core_clk_pad_regs 195.3 um of 343.1 um), and the
+stage stopped there. The pass now takes the trunk's wires off as well and
+routes them afresh with the rule. The second trial (3 threads) ended with
+no antenna net after one round of repair, and the router moved the wires
+of 37 kept signal nets besides the trunk. Run z is that database through
+``make signoff`` (records in runs/signoff_z):
+
+=========================  ==============  ==============
+Figure (sign-off)          Run x           Run z
+=========================  ==============  ==============
+Verdict                    OPEN, 27 pass   OPEN, 28 pass
+Setup, func, slow          +0.135 ns       +0.135 ns
+Hold, fast                 +0.054 ns       +0.046 ns
+Capacitance misses, slow   4               0
+Slew misses, slow          0               0
+Antenna                    none            none
+core_clk insertion, slow   2.960 ns        2.958 ns
+Trunk segments narrow      217 of 2,392    236 of 2,740
+Power                      74.87 mW        74.88 mW
+Cell area                  1,024,672 um2   1,024,880 um2
+Wire length                3,837,030 um    3,837,798 um
+=========================  ==============  ==============
+
+The electrical check passes at every corner in every mode, which closes
+the pending row. The first sign-off of the database still carried that
+row and failed on it alone ("nothing fails under the pending row"); the
+row was removed and sign-off run again with the records.
+
+The trunk routed afresh has more segments, and 236 of its 2,740 are under
+twice the minimum width. A probe of the final database found every one of
+them 0.2 um wide, at most 3.34 um long, and with an end within 1.02 um of a
+cell on its net, which are the router's pin-access tapers again.
+
+Not run: the stage at the Makefile's 8 threads on run x's routes. The
+detailed router's result depends on the thread count, so a rebuild at 8
+threads can differ in its wires from run z.

@@ -8,9 +8,9 @@ blocks on an 8-bit bus at 37.125 MHz. The chip, `venc_chip`, is one flat level
 in IHP SG13G2: an 80-pad ring, 13 SRAM macros and about 33,000 logic cells,
 with the core clock at 115 MHz at the slow corner.
 
-![Final venc_chip](runs/signoff_x/6_final.png)
+![Final venc_chip](runs/signoff_z/6_final.png)
 
-The picture is the final database of run x (flow of commit 97d2342, cells
+The picture is the final database of run z (flow of commit 1670356, cells
 only, wires not drawn): band store in the south-west, two columns of five
 macros with a 200 um gap between them, coefficient buffers on the north
 edge, output FIFO on the east edge. Each colour is one unit.
@@ -18,78 +18,72 @@ edge, output FIFO on the east edge. Each colour is one unit.
 ## Status
 
 The design is **not signed off**. The whole `signoff run` of record is run
-x (flow of commit 97d2342, whose route ends with the fourth ECO pass, stage
-5_9, and which the flow of this commit rebuilds; RTL of c3354bc; records in runs/signoff_x and runs/route.rst): the
-floorplan with a 200 um gap between the band store's columns and 90 um
-channels, routing, four timing ECO passes on the routes, each routing every
-wire again in detail, the final database, GDS with seal ring and fill, and
-sign-off in all four modes at the three corners. Its verdict is SIGNOFF
-OPEN: 27 items pass, none fails, and two are open on the pending list
-(signoff/pending) with their figures. A later whole run, run y, tried the
-fourth pass on heavier wires and failed on one antenna net (below). RTL
-freeze is declared at commit c3354bc: later RTL changes need a reason
-from a report, a review or a failing test.
+z (flow of commit 1670356, RTL of c3354bc; records in runs/signoff_z and
+runs/route.rst): the floorplan with a 200 um gap between the band store's
+columns and 90 um channels, routing, four timing ECO passes on the routes,
+each routing every wire again in detail, a fifth pass that mends the last
+electrical misses and routes only the nets that it changes and the clock
+trunk, the final database, GDS with seal ring and fill, and sign-off in all
+four modes at the three corners. Its verdict is SIGNOFF OPEN: 28 items
+pass, none fails, and one is open on the pending list (signoff/pending),
+a fault of the command. One of the project's own checks, the trunk width,
+fails and is listed there too. RTL freeze is declared at commit c3354bc:
+later RTL changes need a reason from a report, a review or a failing test.
 
-Passed in run x: lock, design, bench (17 of 17), coverage, mutants, size,
+Run z's fifth pass ran at 3 threads on run x's fourth pass. The Makefile
+runs it at `THREADS` (8 for the runs of record), and the detailed router's
+wires depend on the thread count, so a rebuild can differ in detail from
+run z; no rebuild from a clean checkout has finished with this flow yet.
+
+Passed in run z: lock, design, bench (17 of 17), coverage, mutants, size,
 structure, gate-level runs on the final netlist (BIST of all 13 macros with
 stuck cells included), equivalence, RTL against netlist, crossings,
-placement, macros, grid, power (74.87 mW), IR drop (0.64% on the worse
+placement, macros, grid, power (74.88 mW), IR drop (0.64% on the worse
 rail), corners, SDC checks, constraints, exceptions, antennas, parasitics,
 DRC with the density rules, LVS, the goal on segment cycles, setup and hold
-in every mode (setup +0.135 ns at the slow corner, hold +0.054 ns at the
-fast corner) and clock slew. Sign-off wrote runs/signoff.csv from it.
+in every mode (setup +0.135 ns at the slow corner, hold +0.046 ns at the
+fast corner), clock slew, and slew, capacitance and fanout at every corner.
+Sign-off wrote runs/signoff.csv from it.
 
 Open, each a row of signoff/pending:
 
-- electrical: 4 capacitance misses at the slow corner, worst load_slew10754
-  at 315.2 fF against 300 fF, wire11169 at 305 fF, and two SRAM outputs
-  just over 64 fF; no slew miss, and nothing at the typical and fast
-  corners. Three attempts have left some misses: a 10% margin under each
-  limit (run w: 4 SRAM outputs), 15% (run x: the 4 pins above), and a
-  listing on wires 20% heavier than extracted (run y: no capacitance miss,
-  but one SRAM input 0.3 ps over its slew limit, one antenna net over the
-  rule, and setup and hold down to +0.047 and +0.002 ns, so run x stays the
-  run of record). What limits it: every ECO pass routes every wire again in
-  detail, which moves wires enough to put a pin near its limit over it,
-  and routing only the changed nets over the kept wires cut the trunk's
-  wires in run m;
 - routing, top_layer (tool): sign-off counts the ports, which are the bond
   pads on TopMetal2, as nets above Metal5; `make check-routing`
   (checks/routing_layers.py) stands in for it and passes: every signal and
   clock wire is on Metal1 to Metal5, and every port pin above Metal5 lies on
-  a bond pad. Tried again with signoff 1.6d on runs v, w and x;
-- the project's trunk-width check: 217 of 2,392 core clock trunk segments
-  are under twice the minimum width, all 0.2 um stubs where the detailed
-  router tapers the trunk rule within three tracks of a cell pin, a setting
-  that this OpenROAD build does not expose.
+  a bond pad. Tried again with signoff 1.6d on runs v, w, x and z;
+- the project's trunk-width check: 236 of 2,740 core clock trunk segments
+  are under twice the minimum width, all 0.2 um wide and at most 3.34 um
+  long, each with an end within 1.02 um of a cell on its net, where the
+  detailed router tapers the trunk rule at pin access. That setting
+  (AUTO_TAPER_NDR_NETS) is exposed in neither this OpenROAD build's Tcl
+  commands nor its Python module.
 
-| Target | Requirement | Measured in run x |
+| Target | Requirement | Measured in run z |
 |---|---|---|
 | Logic cells | about 33,000, NUM_CAND 12 to 20 | 33,581 at NUM_CAND 12 (+1.8%), the smallest legal size |
 | Setup, slow corner | no negative slack | met, worst +0.135 ns in func, capture and mbist (run v: -0.049 ns); recovery met |
-| Hold | no negative slack | met, worst +0.054 ns at the fast corner |
-| Insertion delay | 3.5 ns pad to flop | passes: core_clk 2.960 ns at the slow corner, vid_clk and sys_clk under it (checks/insertion_delay.tcl) |
-| Core clock trunk | twice minimum width | 217 of 2,392 segments under twice the minimum width, all pin-access tapers (open) |
+| Hold | no negative slack | met, worst +0.046 ns at the fast corner |
+| Insertion delay | 3.5 ns pad to flop | passes: core_clk 2.958 ns at the slow corner, vid_clk and sys_clk under it (checks/insertion_delay.tcl) |
+| Core clock trunk | twice minimum width | 236 of 2,740 segments under twice the minimum width, all pin-access tapers (open) |
 | Routing | no DRC, signals on Metal1 to Metal5 | no open net, no rule marker; signal wires on Metal1 to Metal5 only (checks/routing_layers.py), ports on the bond pads on TopMetal2 |
 | Antennas | none | none |
 | DRC, LVS | kit deck with density; LVS clean | both pass |
-| Electrical, clock slew | limits of the libraries | 4 capacitance misses at the slow corner, worst 315.2 fF against 300 fF (open); no slew miss; clock slew passes (run v: 30 slew, 40 capacitance misses, 9 clock pins) |
+| Electrical, clock slew | limits of the libraries | pass at every corner in every mode (run x: 4 capacitance misses at the slow corner); clock slew passes |
 | IR drop | 1.6% per rail | passes: worst rail 0.64% (signoff ir) |
 | Current density | under 60% of DC limits at 1.25 x power | passes, worst 64.7% of the derated limit on Metal1 (checks/current_density.py) |
-| Utilization | 53%, square core | 53.90% in run x's final database (signoff's figure), core 2,328.48 um square, die 3,092.04 um |
-| Scan | five chains, shift exactly | all five chains (2,276, 2,276, 2,276, 471 and 885 flops) shift exactly on run x's final netlist (`make check-scan`) |
+| Utilization | 53%, square core | 53.90% in run z's final database (signoff's figure), core 2,328.48 um square, die 3,092.04 um |
+| Scan | five chains, shift exactly | all five chains (2,276, 2,276, 2,276, 471 and 885 flops) shift exactly on run z's final netlist (`make check-scan`) |
 | Reset | control outputs known after reset | passes on the final netlist |
 
-What changed since run v (runs/route.rst): the ECO's repair_design judged
-each net by its own estimate, not by the routed wire, and reported no miss
-left while 70 stood. The third pass (run w) now buffers every pin that the
-extracted wires put over its limit or within 10% of it, gives registers
-whose clock pin sees a slow edge their own clock buffer, and buffers weak
-drivers on failing paths from 0.8 ns; that closed setup, hold and clock
-slew. A fourth pass (run x) buffered what the third pass's routes put over
-the limits. Run y tried that pass on heavier wires and is recorded as a
-failed attempt (runs/signoff_y); the Makefile keeps run x's settings, and
-the flow at this commit rebuilds run x.
+What changed since run x (runs/route.rst): each of the four ECO passes
+routes every wire again in detail, which moved wires enough to put pins
+that a pass had left just under a limit over it, and three attempts with
+wider margins each left some misses. The fifth pass lists the misses on
+wires 5% heavier than extracted, sizes up weak buffers or buffers the
+driver or load, and routes only the changed nets over the kept wires. The
+trunk's wires are routed afresh with it, since a trial that kept them
+came out with 98 of the 193 trunk nets cut.
 
 ## Running it
 
@@ -113,7 +107,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | Flow stages into build/venc_chip |
-| `make cts`, `make route` | Clock tree, and routing through the ECO, the reroute and four ECO passes on the routes |
+| `make cts`, `make route` | Clock tree, and routing through the ECO, the reroute and five ECO passes on the routes |
 | `make final`, `make views`, `make gds`, `make handoff` | Final database, SPEF, LEF, Liberty, GDS |
 | `make signoff` | Whole sign-off run and the project's own scripts |
 | `make model-cases` | Regenerates tests/cases from the reference model |
