@@ -21,7 +21,7 @@ proc report_timing_state {file} {
 }
 report_timing_state $reports/${output}_before.txt
 
-# Record each cell, the pins of each net and its routed length
+# Record each cell, the pins of each net and the size of its wire's encoding
 set block [ord::get_db_block]
 proc cell_key {inst} {
     return "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
@@ -47,7 +47,6 @@ foreach net [$block getNets] {
     set pins_before([$net getName]) [net_pins $net]
     set wire_before([$net getName]) [wire_key $net]
 }
-
 
 # Start incremental global routing before the netlist changes. The trunk's
 # rule is taken off while it routes, as in flow/eco_route.tcl (GRT-0183).
