@@ -33,6 +33,7 @@ run_x                  12        signoff    +0.135       0.000     +0.054    0  
 run_y                  12        signoff    +0.047       0.000     +0.002    0         1 ant  1,026,275       signoff_y/summary.txt
 eco_z1                 12        droute     not timed    n/a       n/a       0         98 cut n/a             route.rst
 run_z                  12        signoff    +0.135       0.000     +0.046    0         0      1,024,880       signoff_z/summary.txt
+rebuild                12        signoff    +0.135       0.000     +0.046    0         0      1,024,880       signoff_rebuild/summary.txt
 =====================  ========  =========  ===========  ========  ========  ========  =====  ==============  ====================
 
 The placed runs report WNS as 0.000 when no path fails; the worst slack of
@@ -51,4 +52,6 @@ third, signed off. Run y is the fourth pass on heavier
 wires, a failed attempt (one antenna net); its DRC column counts that net.
 eco_z1 is the fifth pass on run x's fourth, routed over every kept wire,
 which stopped on 98 cut trunk nets (its DRC column). Run z is the fifth
-pass with the trunk routed afresh, signed off, the run of record.
+pass with the trunk routed afresh, signed off, the run of record. rebuild
+is ``make signoff`` in a clean checkout of commit 6f52002, which rebuilt
+run z's databases exactly.

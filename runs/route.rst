@@ -660,6 +660,17 @@ twice the minimum width. A probe of the final database found every one of
 them 0.2 um wide, at most 3.34 um long, and with an end within 1.02 um of a
 cell on its net, which are the router's pin-access tapers again.
 
-Not run: the stage at the Makefile's 8 threads on run x's routes. The
-detailed router's result depends on the thread count, so a rebuild at 8
-threads can differ in its wires from run z.
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` at 8 threads in a clean checkout of commit 6f52002, whose
+flow differs from run z's only in comments, rebuilt every stage from
+synthesis. Its 5_9_eco.odb has the same checksum as run x's, its
+5_10_eco.odb the same as run z's (made there at 3 threads), and its final
+netlist is the same file. The extracted SPEF differs only in its date line.
+Its sign-off verdict is SIGNOFF OPEN with 29 items passing: run z's 28
+and the record item, which found every figure within its tolerance of
+runs/signoff.csv as run z wrote it (setup +0.135309 ns and hold +0.046386
+ns exactly). The project's own checks gave the same results as on run z,
+the trunk-width check failing on the same 236 segments. Records in
+runs/signoff_rebuild.

@@ -30,10 +30,11 @@ a fault of the command. One of the project's own checks, the trunk width,
 fails and is listed there too. RTL freeze is declared at commit c3354bc:
 later RTL changes need a reason from a report, a review or a failing test.
 
-Run z's fifth pass ran at 3 threads on run x's fourth pass. The Makefile
-runs it at `THREADS` (8 for the runs of record), and the detailed router's
-wires depend on the thread count, so a rebuild can differ in detail from
-run z; no rebuild from a clean checkout has finished with this flow yet.
+`make signoff` in a clean checkout of commit 6f52002 (8 threads, flow the
+same as run z's but for comments) rebuilt every stage from synthesis. Its
+routed databases and final netlist are identical to run z's, and its
+sign-off verdict is SIGNOFF OPEN with 29 items passing, the record item
+among them (runs/signoff_rebuild, runs/route.rst).
 
 Passed in run z: lock, design, bench (17 of 17), coverage, mutants, size,
 structure, gate-level runs on the final netlist (BIST of all 13 macros with
