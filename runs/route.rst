@@ -674,3 +674,22 @@ runs/signoff.csv as run z wrote it (setup +0.135309 ns and hold +0.046386
 ns exactly). The project's own checks gave the same results as on run z,
 the trunk-width check failing on the same 236 segments. Records in
 runs/signoff_rebuild.
+
+Probe: the trunk's tapers at full width
+---------------------------------------
+
+runs/tools/trunk_widen_probe.py rewrites each trunk net's wire with the
+clock_trunk rule on every path, which takes the router's pin-access tapers
+to the rule's 0.4 um. On a copy of run z's 5_10_eco.odb it rewrote the 193
+trunk nets, and the probe of the trunk-width check then found no narrow
+segment. The router's own checker (``drt::check_drc``) found the same 12
+Metal Spacing markers as on the unchanged database, all on trunk nets at
+their own non-default spacing, and no new one, but also 1,185 Min Area
+markers on the trunk's nets. The Python binding cannot read a wire's patch
+rectangles (``dbWireDecoder.getRect`` takes output arguments), so the
+rewrite drops the 1,380 minimum-area patches that the router had added.
+
+The database was not extracted, streamed or signed off, and the flow does
+not use the probe. A stage built on it would have to carry the patches
+over, for instance from the DEF's RECT statements, and then pass the
+sign-off routing, DRC and timing checks.

@@ -34,7 +34,8 @@ later RTL changes need a reason from a report, a review or a failing test.
 same as run z's but for comments) rebuilt every stage from synthesis. Its
 routed databases and final netlist are identical to run z's, and its
 sign-off verdict is SIGNOFF OPEN with 29 items passing, the record item
-among them (runs/signoff_rebuild, runs/route.rst).
+among them (runs/signoff_rebuild, runs/route.rst). CI (`.ci/run` in a
+clean clone with an empty HOME) passed on commit 1bdcdc4.
 
 Passed in run z: lock, design, bench (17 of 17), coverage, mutants, size,
 structure, gate-level runs on the final netlist (BIST of all 13 macros with
@@ -58,7 +59,11 @@ Open, each a row of signoff/pending:
   long, each with an end within 1.02 um of a cell on its net, where the
   detailed router tapers the trunk rule at pin access. That setting
   (AUTO_TAPER_NDR_NETS) is exposed in neither this OpenROAD build's Tcl
-  commands nor its Python module.
+  commands nor its Python module. A probe that rewrote the trunk's wires
+  at full width (runs/tools/trunk_widen_probe.py) added no spacing marker
+  in the router's checker but dropped the 1,380 minimum-area patches, which
+  the Python binding cannot read, so 1,185 Min Area markers appeared; it is
+  not part of the flow.
 
 | Target | Requirement | Measured in run z |
 |---|---|---|
