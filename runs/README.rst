@@ -34,6 +34,7 @@ run_y                  12        signoff    +0.047       0.000     +0.002    0  
 eco_z1                 12        droute     not timed    n/a       n/a       0         98 cut n/a             route.rst
 run_z                  12        signoff    +0.135       0.000     +0.046    0         0      1,024,880       signoff_z/summary.txt
 rebuild                12        signoff    +0.135       0.000     +0.046    0         0      1,024,880       signoff_rebuild/summary.txt
+run_t                  12        signoff    +0.136       0.000     +0.052    0         98+70  1,024,880       signoff_t/summary.txt
 =====================  ========  =========  ===========  ========  ========  ========  =====  ==============  ====================
 
 The placed runs report WNS as 0.000 when no path fails; the worst slack of
@@ -54,4 +55,6 @@ eco_z1 is the fifth pass on run x's fourth, routed over every kept wire,
 which stopped on 98 cut trunk nets (its DRC column). Run z is the fifth
 pass with the trunk routed afresh, signed off, the run of record. rebuild
 is ``make signoff`` in a clean checkout of commit 6f52002, which rebuilt
-run z's databases exactly.
+run z's databases exactly. Run t widened the trunk's pin-access tapers
+on run z's database and failed sign-off on Metal2 spacing (its DRC column:
+98 routing markers and 70 of the kit's deck), a failed attempt.

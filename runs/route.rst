@@ -675,21 +675,51 @@ ns exactly). The project's own checks gave the same results as on run z,
 the trunk-width check failing on the same 236 segments. Records in
 runs/signoff_rebuild.
 
-Probe: the trunk's tapers at full width
----------------------------------------
+Run t: the trunk at full width, a failed attempt
+------------------------------------------------
 
-runs/tools/trunk_widen_probe.py rewrites each trunk net's wire with the
-clock_trunk rule on every path, which takes the router's pin-access tapers
-to the rule's 0.4 um. On a copy of run z's 5_10_eco.odb it rewrote the 193
-trunk nets, and the probe of the trunk-width check then found no narrow
-segment. The router's own checker (``drt::check_drc``) found the same 12
-Metal Spacing markers as on the unchanged database, all on trunk nets at
-their own non-default spacing, and no new one, but also 1,185 Min Area
-markers on the trunk's nets. The Python binding cannot read a wire's patch
-rectangles (``dbWireDecoder.getRect`` takes output arguments), so the
-rewrite drops the 1,380 minimum-area patches that the router had added.
+The trunk-width check fails on runs x and z on the detailed router's
+pin-access tapers: within three tracks of each cell pin that a net with a
+non-default rule reaches, the router draws the wire at the layer's minimum
+width (its AUTO_TAPER_NDR_NETS setting, which this OpenROAD build exposes
+in neither Tcl nor Python). In the DEF these paths carry the TAPER keyword.
 
-The database was not extracted, streamed or signed off, and the flow does
-not use the probe. A stage built on it would have to carry the patches
-over, for instance from the DEF's RECT statements, and then pass the
-sign-off routing, DRC and timing checks.
+runs/tools/trunk_widen_probe.py writes each trunk net's wire again with the
+clock_trunk rule on every path, so that the tapers come out at the rule's
+0.4 um. The Python binding cannot read a wire's patch rectangles
+(``dbWireDecoder.getRect`` takes output arguments), so the probe takes them,
+in the wire's order, from the RECT statements of a DEF written from the
+same database (runs/tools/trunk_list.tcl). A first try that dropped the
+1,380 patches left 1,185 Min Area markers in the router's own checker
+(``drt::check_drc``). With the patches carried over, that checker found the
+same 12 Metal Spacing markers on trunk nets as on run z's unchanged
+database and no other, and no trunk segment was under twice the minimum
+width.
+
+Run t is run z's fifth pass through the probe, as a stage 5_11_trunk of the
+Makefile of that trial, and ``make signoff`` (8 threads). Sign-off's
+routing check failed it:
+
+::
+
+    FAIL  routing      4 of 6 items passed, 639 s
+            fail rules/Metal_Spacing/Metal2: 98 in .../routing/violations.txt:
+            _03644_ and clknet_4_8_0_core_clk_pad_regs at 1759.870 2141.188 um, ...
+
+and the kit's DRC deck failed it on the GDS too, with 62 markers of M2.b
+(Metal2 space 0.21 um) and 8 of M2.e (0.24 um beside a wide line). All 98
+routing markers are on Metal2 between a widened trunk net and another net,
+43 pairs in all (11 between _23846_ and the gated clock of transpose row 7).
+The router tapers there because a full-width wire does not fit beside the
+neighbouring wires at the pin, and ``drt::check_drc`` does not report those
+spacings on a database read afresh. Run t is therefore a failed attempt: the
+stage is not in the flow, the probe stays in runs/tools, and run z stays
+the run of record. This is the third attempt on the trunk width that has
+missed, after the rule given back to the trunk before every detailed route
+(runs x and earlier) and the trunk routed afresh over kept wires in the
+fifth pass (run z). What limits it is the room at the pins. A fix would need the
+router itself to keep the rule at the pins, or the neighbours moved away
+before the trunk is widened. Its other items passed (28, LVS among them, with setup +0.136 ns and hold
++0.052 ns), and the project's trunk-width check passed on it (2,740
+segments, none narrow), which is what the layout rules forbid here.
+Records in runs/signoff_t.

@@ -1,17 +1,37 @@
 # Trunk widening probe
 #
-# Usage: openroad -python -exit runs/tools/trunk_widen_probe.py IN.odb OUT.odb TRUNK_NETS.txt
-# Rewrites each listed net's wire with the clock_trunk rule on every path,
-# so that the router's pin-access tapers come out at the rule's width. The
-# Python binding cannot read a wire's patch rectangles (dbWireDecoder.getRect
-# takes output arguments), so the rewritten wires lose their patches.
+# Usage: openroad -python -exit runs/tools/trunk_widen_probe.py IN.odb OUT.odb TRUNK_NETS.txt IN.def
+# Writes each listed net's wire again with the clock_trunk rule on every
+# path, so that the detailed router's pin-access tapers come out at the
+# rule's width. It made run t, a failed attempt (runs/route.rst), and the
+# flow does not use it. runs/tools/trunk_list.tcl writes the list and DEF.
 
+import re
 import sys
 
 import odb
 from openroad import Design, Tech
 
-source, target, names_file = sys.argv[1:4]
+source, target, names_file, def_file = sys.argv[1:5]
+
+# Read the patches of each net from the DEF, in the wire's order. The
+# binding's dbWireDecoder.getRect takes output arguments, so it cannot
+# read them from the database.
+def_patches = {}
+current = None
+in_nets = False
+for line in open(def_file):
+    if line.startswith("NETS "):
+        in_nets = True
+    elif line.startswith("END NETS"):
+        break
+    elif in_nets and line.startswith("    - "):
+        current = line.split()[1]
+        def_patches[current] = []
+    if in_nets and current is not None:
+        for rect in re.findall(r"RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)", line):
+            def_patches[current].append(tuple(int(value) for value in rect))
+
 tech = Tech()
 design = Design(tech)
 design.readDb(source)
@@ -37,6 +57,7 @@ for name in open(names_file).read().split():
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
     steps = []
+    patches_of_net = 0
     opcode = decoder.next()
     while opcode != D.END_DECODE:
         index = decoder.getJunctionId()
@@ -57,6 +78,8 @@ for name in open(names_file).read().split():
         elif opcode == D.TECH_VIA:
             steps.append(("tech_via", index, decoder.getTechVia()))
         elif opcode == D.RECT:
+            steps.append(("rect", index, def_patches[name][patches_of_net]))
+            patches_of_net += 1
             patches += 1
         elif opcode == D.ITERM:
             steps.append(("iterm", index, decoder.getITerm()))
@@ -65,6 +88,8 @@ for name in open(names_file).read().split():
         elif opcode != D.RULE:
             sys.exit(f"{name}: opcode {opcode} not handled")
         opcode = decoder.next()
+    if patches_of_net != len(def_patches[name]):
+        sys.exit(f"{name}: {patches_of_net} patches in the wire, {len(def_patches[name])} in the DEF")
 
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)
@@ -92,13 +117,14 @@ for name in open(names_file).read().split():
             junctions[step[1]] = encoder.addVia(step[2])
         elif kind == "tech_via":
             junctions[step[1]] = encoder.addTechVia(step[2])
+        elif kind == "rect":
+            encoder.addRect(*step[2])
         elif kind == "iterm":
             encoder.addITerm(step[2])
         elif kind == "bterm":
             encoder.addBTerm(step[2])
     encoder.end()
     rewritten += 1
-    print(f"rewrote {name}")
 
-print(f"{rewritten} nets rewritten, {patches} patches dropped")
+print(f"{rewritten} trunk nets rewritten with {patches} patches")
 odb.write_db(block.getDataBase(), target)

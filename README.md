@@ -59,11 +59,12 @@ Open, each a row of signoff/pending:
   long, each with an end within 1.02 um of a cell on its net, where the
   detailed router tapers the trunk rule at pin access. That setting
   (AUTO_TAPER_NDR_NETS) is exposed in neither this OpenROAD build's Tcl
-  commands nor its Python module. A probe that rewrote the trunk's wires
-  at full width (runs/tools/trunk_widen_probe.py) added no spacing marker
-  in the router's checker but dropped the 1,380 minimum-area patches, which
-  the Python binding cannot read, so 1,185 Min Area markers appeared; it is
-  not part of the flow.
+  commands nor its Python module. Run t rewrote the trunk's wires at full
+  width on run z's database (runs/tools/trunk_widen_probe.py) and failed
+  sign-off on 98 Metal2 spacing markers beside the widened tapers and 70
+  of the kit's DRC deck, since a full-width wire does not fit beside the
+  neighbouring wires at those pins. That is the third attempt that missed,
+  so the item stays open with run z's figure.
 
 | Target | Requirement | Measured in run z |
 |---|---|---|
