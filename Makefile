@@ -138,7 +138,24 @@ $(BUILD_DIR)/5_10_eco.odb: $(BUILD_DIR)/5_9_eco_slow.spef flow/eco_spot.tcl flow
 	    > $(LOG_DIR)/5_10_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_10_eco.log; false)
 	test -s $@
 
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_10_eco.odb
+# The core clock trunk at full width: its pin-access tapers widened to the
+# rule, and the nets beside them routed afresh around the held trunk
+$(BUILD_DIR)/5_10_eco.def: $(BUILD_DIR)/5_10_eco.odb flow/trunk_list.tcl flow/clock_trunk.tcl
+	$(RUN) env TRUNK_INPUT=5_10_eco $(OPENROAD) flow/trunk_list.tcl \
+	    > $(LOG_DIR)/5_11_list.log 2>&1 || (tail -20 $(LOG_DIR)/5_11_list.log; false)
+	test -s $(BUILD_DIR)/5_10_eco_trunk.txt
+
+$(BUILD_DIR)/5_11_trunk.odb: $(BUILD_DIR)/5_10_eco.def flow/trunk_width.py
+	rm -f $(LOG_DIR)/5_11_trunk.log
+	for pass in $$(seq 1 $(TRUNK_PASSES)); do \
+	    $(RUN) env TRUNK_INPUT=5_10_eco TRUNK_OUTPUT=5_11_trunk TRUNK_PASS=$$pass TRUNK_HALO=$(TRUNK_HALO) \
+	        TRUNK_ZONE=$(TRUNK_ZONE) TRUNK_ITERATIONS=$(TRUNK_ITERATIONS) $(PYROAD) flow/trunk_width.py \
+	        >> $(LOG_DIR)/5_11_trunk.log 2>&1 && break; \
+	    status=$$?; [ $$status -eq 3 ] || { tail -20 $(LOG_DIR)/5_11_trunk.log; exit $$status; }; \
+	done
+	test -s $@ || (tail -20 $(LOG_DIR)/5_11_trunk.log; false)
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_11_trunk.odb
 	cp $< $@
 
 # Global routing that finishes despite overflow, to map the congestion

@@ -139,6 +139,15 @@ ECO_LAST_WIRE_MARGIN ?=
 # The last pass lists the electrical misses on slow-corner wires this much
 # heavier than extracted, since only the nets that it changes are routed again
 ECO_SPOT_MARGIN ?= 0.05
+# The trunk stage routes afresh every net with a wire this close (um) to a
+# widened pin-access taper: Metal2's widest spacing rule (M2.e) is 0.24 um,
+# and a taper grows by 0.1 um on each side
+TRUNK_HALO ?= 0.5
+# Each pass routes them for this many of the router's iterations, and the
+# next keeps the tapers within TRUNK_ZONE (um) of each marker left narrow
+TRUNK_ITERATIONS ?= 20
+TRUNK_ZONE ?= 1.0
+TRUNK_PASSES ?= 4
 
 # Routing
 export DIODE_CELL           = sg13g2_antennanp

@@ -689,7 +689,7 @@ clock_trunk rule on every path, so that the tapers come out at the rule's
 0.4 um. The Python binding cannot read a wire's patch rectangles
 (``dbWireDecoder.getRect`` takes output arguments), so the probe takes them,
 in the wire's order, from the RECT statements of a DEF written from the
-same database (runs/tools/trunk_list.tcl). A first try that dropped the
+same database (runs/tools/trunk_list.tcl, now flow/trunk_list.tcl). A first try that dropped the
 1,380 patches left 1,185 Min Area markers in the router's own checker
 (``drt::check_drc``). With the patches carried over, that checker found the
 same 12 Metal Spacing markers on trunk nets as on run z's unchanged

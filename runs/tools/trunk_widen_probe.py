@@ -4,7 +4,8 @@
 # Writes each listed net's wire again with the clock_trunk rule on every
 # path, so that the detailed router's pin-access tapers come out at the
 # rule's width. It made run t, a failed attempt (runs/route.rst), and the
-# flow does not use it. runs/tools/trunk_list.tcl writes the list and DEF.
+# flow does not use it. flow/trunk_list.tcl (then in runs/tools) wrote the
+# list and DEF; flow/trunk_width.py grew out of it.
 
 import re
 import sys

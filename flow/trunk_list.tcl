@@ -1,4 +1,4 @@
-# Core clock trunk list and routed DEF for the widening probe
+# Core clock trunk list and routed DEF for the trunk stage
 
 source flow/clock_trunk.tcl
 read_db $::env(BUILD_DIR)/$::env(TRUNK_INPUT).odb

@@ -1,0 +1,481 @@
+# Core clock trunk at full width
+#
+# Usage: openroad -python -exit flow/trunk_width.py, once for each pass
+# Environment: BUILD_DIR, REPORT_DIR, THREADS, TRUNK_INPUT and TRUNK_OUTPUT
+# (stage names), TRUNK_PASS (1, 2, ...), TRUNK_HALO and TRUNK_ZONE (um),
+# TRUNK_ITERATIONS, MIN_LAYER, MAX_LAYER, GRT_ADJUST_METAL2,
+# GRT_ADJUST_METAL3, FINAL_ADJUST_UPPER, FILL_CELLS.
+# Exit status 3: the pass left router markers and added their zones.
+#
+# The detailed router draws a net with a non-default rule at the layer's
+# minimum width within three tracks of each cell pin (its pin-access taper,
+# AUTO_TAPER_NDR_NETS, which this OpenROAD build exposes in neither Tcl nor
+# Python). This stage writes each trunk net's wire again with the
+# clock_trunk rule on every path, so that the tapers come out at the rule's
+# width, and then routes afresh the other nets whose wires come near a
+# widened taper. While they route, the trunk is held as special wiring, so
+# that the router keeps clear of it and cannot taper it again; afterwards
+# the trunk gets its own wires back. Where a pass leaves a router marker
+# after TRUNK_ITERATIONS of the router's iterations, the next pass starts
+# again from the input with the tapers near each such marker left as the
+# router drew them; the Makefile stops after TRUNK_PASSES passes. flow/trunk_list.tcl writes the trunk's
+# names and the input's DEF, from which the wires' patches are read, since
+# the Python binding cannot read a patch from the database
+# (dbWireDecoder.getRect takes output arguments).
+
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+build = os.environ["BUILD_DIR"]
+reports = os.environ["REPORT_DIR"]
+source = os.environ["TRUNK_INPUT"]
+output = os.environ["TRUNK_OUTPUT"]
+halo_um = float(os.environ["TRUNK_HALO"])
+pass_number = int(os.environ["TRUNK_PASS"])
+
+names = open(f"{build}/{source}_trunk.txt").read().split()
+if not names:
+    sys.exit(f"{build}/{source}_trunk.txt lists no trunk net")
+trunk_names = set(names)
+
+# Patches of the trunk's nets from the DEF, in the wire's order: relative
+# to the routing point before them (for the rewrite), and absolute with
+# their layer (for the special wiring)
+patch_offsets = {}
+patch_boxes = {}
+current = None
+in_nets = False
+point_patch = re.compile(r"(?:ROUTED|NEW) (\S+)(?: TAPER)? \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
+for line in open(f"{build}/{source}.def"):
+    if line.startswith("NETS "):
+        in_nets = True
+        continue
+    if line.startswith("END NETS"):
+        break
+    if not in_nets:
+        continue
+    if line.startswith("    - "):
+        current = line.split()[1]
+        if current in trunk_names:
+            patch_offsets[current] = []
+            patch_boxes[current] = []
+        continue
+    if current not in trunk_names or "RECT" not in line:
+        continue
+    match = point_patch.search(line)
+    if match is None:
+        sys.exit(f"{current}: patch not understood: {line.strip()}")
+    layer = match.group(1)
+    x, y, dx1, dy1, dx2, dy2 = (int(value) for value in match.groups()[1:])
+    patch_offsets[current].append((dx1, dy1, dx2, dy2))
+    patch_boxes[current].append((layer, x + dx1, y + dy1, x + dx2, y + dy2))
+missing = trunk_names - set(patch_offsets)
+if missing:
+    sys.exit(f"{len(missing)} trunk nets not in the DEF, {sorted(missing)[0]} first")
+
+tech = Tech()
+design = Design(tech)
+design.readDb(f"{build}/{source}.odb")
+block = design.getBlock()
+db_tech = block.getDataBase().getTech()
+rule = block.findNonDefaultRule("clock_trunk")
+if rule is None:
+    sys.exit("no clock_trunk rule in the database")
+halo = int(round(halo_um * block.getDbUnitsPerMicron()))
+D = odb.dbWireDecoder
+
+
+def wire_shapes(wire):
+    """Segments as (layer, box) and vias as (via, x, y, bottom, top, box)."""
+    shapes = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    piece = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(piece):
+            shape = piece.shape
+            box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                shapes.append(("via", via, piece.point.x(), piece.point.y(),
+                               via.getBottomLayer().getName(), via.getTopLayer().getName(), box))
+            else:
+                shapes.append(("wire", shape.getTechLayer().getName(), box))
+    return shapes
+
+
+def decode(net):
+    """The net's wire as encoder steps. A path that the router drew without
+    the rule (a taper) has no RULE opcode after it."""
+    wire = net.getWire()
+    name = net.getName()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    steps = []
+    patches = 0
+    opcode = decoder.next()
+    while opcode != D.END_DECODE:
+        index = decoder.getJunctionId()
+        if opcode == D.PATH:
+            steps.append(["path", index, decoder.getLayer(), decoder.getWireType(), True])
+        elif opcode == D.JUNCTION:
+            steps.append(["junction", index, decoder.getJunctionValue(), decoder.getWireType(), decoder.getLayer(), True])
+        elif opcode == D.SHORT:
+            steps.append(["short", index, decoder.getJunctionValue(), decoder.getLayer(), decoder.getWireType()])
+        elif opcode == D.VWIRE:
+            steps.append(["vwire", index, decoder.getJunctionValue(), decoder.getLayer(), decoder.getWireType()])
+        elif opcode == D.POINT:
+            steps.append(["point", index, decoder.getPoint()])
+        elif opcode == D.POINT_EXT:
+            steps.append(["point", index, decoder.getPoint_ext()])
+        elif opcode == D.VIA:
+            steps.append(["via", index, decoder.getVia()])
+        elif opcode == D.TECH_VIA:
+            steps.append(["tech_via", index, decoder.getTechVia()])
+        elif opcode == D.RECT:
+            if patches >= len(patch_offsets[name]):
+                sys.exit(f"{name}: more patches in the wire than in the DEF")
+            steps.append(["rect", index, patch_offsets[name][patches]])
+            patches += 1
+        elif opcode == D.ITERM:
+            steps.append(["iterm", index, decoder.getITerm()])
+        elif opcode == D.BTERM:
+            steps.append(["bterm", index, decoder.getBTerm()])
+        elif opcode == D.RULE:
+            if not steps or steps[-1][0] not in ("path", "junction"):
+                sys.exit(f"{name}: a rule that follows no path")
+            steps[-1][-1] = False
+        else:
+            sys.exit(f"{name}: opcode {opcode} not handled")
+        opcode = decoder.next()
+    if patches != len(patch_offsets[name]):
+        sys.exit(f"{name}: {patches} patches in the wire, {len(patch_offsets[name])} in the DEF")
+    # The points of each path, for its place
+    path_points = None
+    for step in steps:
+        if step[0] in ("path", "junction"):
+            path_points = []
+            step.append(path_points)
+        elif step[0] == "point" and path_points is not None:
+            path_points.append(step[2][:2])
+    return steps
+
+
+def near_zone(points, zones):
+    if not points:
+        return False
+    xs = [point[0] for point in points]
+    ys = [point[1] for point in points]
+    for zone in zones:
+        if min(xs) <= zone[2] and zone[0] <= max(xs) and min(ys) <= zone[3] and zone[1] <= max(ys):
+            return True
+    return False
+
+
+def encode(net, steps, zones):
+    """Write the wire again with the rule on every path, but for the tapers
+    that come near one of the zones, which stay as the router drew them.
+    Returns the number of tapers kept."""
+    encoder = odb.dbWireEncoder()
+    encoder.begin(net.getWire())
+    junctions = {}
+    kept = 0
+    for step in steps:
+        kind = step[0]
+        if kind in ("path", "junction"):
+            layer = step[2] if kind == "path" else step[4]
+            layer_rule = rule.getLayerRule(layer)
+            taper = step[-2]
+            if taper and near_zone(step[-1], zones):
+                layer_rule = None
+                kept += 1
+            start = step[2] if kind == "path" else junctions[step[2]]
+            if layer_rule is None:
+                encoder.newPath(start, step[3])
+            else:
+                encoder.newPath(start, step[3], layer_rule)
+        elif kind == "short":
+            encoder.newPathShort(junctions[step[2]], step[3], step[4])
+        elif kind == "vwire":
+            encoder.newPathVirtualWire(junctions[step[2]], step[3], step[4])
+        elif kind == "point":
+            junctions[step[1]] = encoder.addPoint(*step[2])
+        elif kind == "via":
+            junctions[step[1]] = encoder.addVia(step[2])
+        elif kind == "tech_via":
+            junctions[step[1]] = encoder.addTechVia(step[2])
+        elif kind == "rect":
+            encoder.addRect(*step[2])
+        elif kind == "iterm":
+            encoder.addITerm(step[2])
+        elif kind == "bterm":
+            encoder.addBTerm(step[2])
+    encoder.end()
+    return kept
+
+
+def grown_segments(zones):
+    """Write every trunk wire again and list the segments that grew."""
+    grown = []
+    kept = 0
+    for net in trunk:
+        name = net.getName()
+        kept += encode(net, trunk_steps[name], zones)
+        after = wire_shapes(net.getWire())
+        before = drawn_shapes[name]
+        if len(before) != len(after):
+            sys.exit(f"{name}: {len(before)} shapes before the rewrite, {len(after)} after")
+        for old, new in zip(before, after):
+            if old[0] != new[0] or old[1] != new[1]:
+                sys.exit(f"{name}: the rewrite changed a shape's layer or via")
+            if new[0] == "wire" and new[2] != old[2]:
+                grown.append((name, new[1], new[2]))
+        widened_shapes[name] = after
+    return grown, kept
+
+
+def write_grown(grown, kept, path):
+    with open(path, "w") as listing:
+        listing.write(f"# Trunk segments widened from a pin-access taper: net, layer, box in DBU; {kept} tapers kept\n")
+        for name, layer, box in grown:
+            listing.write(f"{name} {layer} {box[0]} {box[1]} {box[2]} {box[3]}\n")
+
+
+# Read the trunk as the router drew it
+trunk = []
+trunk_steps = {}
+drawn_shapes = {}
+widened_shapes = {}
+for name in names:
+    net = block.findNet(name)
+    if net is None or net.getWire() is None:
+        sys.exit(f"{name}: no routed net")
+    if net.getNonDefaultRule() is None or net.getNonDefaultRule().getName() != "clock_trunk":
+        sys.exit(f"{name}: trunk net without the clock_trunk rule")
+    trunk.append(net)
+    trunk_steps[name] = decode(net)
+    drawn_shapes[name] = wire_shapes(net.getWire())
+tapers = sum(1 for name in names for step in trunk_steps[name] if step[0] in ("path", "junction") and step[-2])
+print(f"{len(trunk)} trunk nets with {tapers} tapered paths")
+
+# Zones in DBU where the tapers stay as the router drew them. The first
+# are a macro's pins on the trunk: a widened taper there comes within the
+# spacing rule of the macro's next pins, which the router does not judge
+# between a held wire and a macro (sign-off's routing check found 20 such
+# markers when they were widened). The others are from the markers of
+# earlier passes.
+zone = int(round(float(os.environ["TRUNK_ZONE"]) * block.getDbUnitsPerMicron()))
+zones = []
+for net in trunk:
+    for iterm in net.getITerms():
+        if iterm.getInst().getMaster().isBlock():
+            box = iterm.getBBox()
+            zones.append((box.xMin() - zone, box.yMin() - zone, box.xMax() + zone, box.yMax() + zone))
+print(f"{len(zones)} macro pins on the trunk")
+zone_file = f"{reports}/{output}_zones.txt"
+if pass_number > 1:
+    if not os.path.exists(zone_file):
+        sys.exit(f"pass {pass_number} without {zone_file}")
+    for line in open(zone_file):
+        if not line.startswith("#"):
+            zones.append(tuple(int(value) for value in line.split()[:4]))
+elif os.path.exists(zone_file):
+    os.remove(zone_file)
+grown, kept = grown_segments(zones)
+print(f"pass {pass_number}: {len(zones)} zones, {len(grown)} segments grown, {kept} tapers kept")
+write_grown(grown, kept, f"{reports}/{output}_grown.txt")
+
+# Other nets with a wire or via on a grown segment's layer within the halo
+TILE = 20000
+
+
+def neighbours_of(grown):
+    tiles = {}
+    for name, layer, box in grown:
+        bloated = (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)
+        for tx in range(bloated[0] // TILE, bloated[2] // TILE + 1):
+            for ty in range(bloated[1] // TILE, bloated[3] // TILE + 1):
+                tiles.setdefault((layer, tx, ty), []).append(bloated)
+
+    def near_grown(layer, box):
+        for tx in range(box[0] // TILE, box[2] // TILE + 1):
+            for ty in range(box[1] // TILE, box[3] // TILE + 1):
+                for zone in tiles.get((layer, tx, ty), ()):
+                    if box[0] < zone[2] and zone[0] < box[2] and box[1] < zone[3] and zone[1] < box[3]:
+                        return True
+        return False
+
+    near_layers = {layer for name, layer, box in grown}
+    found = []
+    for net in block.getNets():
+        if net.getName() in trunk_names or net.isSpecial() or net.getWire() is None:
+            continue
+        for shape in wire_shapes(net.getWire()):
+            if shape[0] == "wire":
+                hit = shape[1] in near_layers and near_grown(shape[1], shape[2])
+            else:
+                hit = any(layer in near_layers and near_grown(layer, shape[6]) for layer in shape[4:6])
+            if hit:
+                found.append(net)
+                break
+    return found
+
+
+neighbours = neighbours_of(grown)
+print(f"{len(neighbours)} nets within {halo_um} um of a grown segment")
+with open(f"{reports}/{output}_neighbours.txt", "w") as listing:
+    listing.write(f"# Nets routed afresh around the widened trunk (within {halo_um} um of a grown segment)\n")
+    for net in neighbours:
+        listing.write(net.getName() + "\n")
+
+# Hold the trunk as special wiring: its wires leave the nets, and their
+# shapes, patches included, stand as special wires of the same nets
+other_rules = {}
+for net in block.getNets():
+    if net.getName() not in trunk_names and net.getNonDefaultRule() is not None:
+        other_rules[net.getName()] = net.getNonDefaultRule()
+        net.setNonDefaultRule(None)
+held = {}
+
+
+def hold():
+    for net in trunk:
+        name = net.getName()
+        wire = net.getWire()
+        wire.detach()
+        net.setNonDefaultRule(None)
+        # The router reads the guides of a held net and stops on them
+        # (DRT-0218), and no later stage routes the trunk
+        net.clearGuides()
+        net.setSpecial()
+        special = odb.dbSWire.create(net, "ROUTED")
+        for shape in widened_shapes[name]:
+            if shape[0] == "wire":
+                box = shape[2]
+                odb.dbSBox.create(special, db_tech.findLayer(shape[1]), box[0], box[1], box[2], box[3], "NONE")
+            else:
+                odb.dbSBox.create(special, shape[1], shape[2], shape[3], "NONE")
+        for layer, x1, y1, x2, y2 in patch_boxes[name]:
+            odb.dbSBox.create(special, db_tech.findLayer(layer), x1, y1, x2, y2, "NONE")
+        held[name] = (wire, special)
+
+
+def release():
+    for net in trunk:
+        name = net.getName()
+        wire, special = held.pop(name)
+        odb.dbSWire.destroy(special)
+        net.clearSpecial()
+        wire.attach(net)
+        net.setNonDefaultRule(rule)
+        if wire_shapes(net.getWire()) != widened_shapes[name]:
+            sys.exit(f"{name}: the trunk wire changed while held")
+
+
+def tcl(command):
+    """Run a Tcl command and stop on its error, which the Python session
+    would only print."""
+    design.evalTclString(f"set ::trunk_status [catch {{{command}}} ::trunk_result]")
+    result = design.evalTclString("set ::trunk_result")
+    if design.evalTclString("set ::trunk_status") != "0":
+        sys.exit(f"Tcl command failed: {command}: {result}")
+    return result
+
+
+def route(nets, tag, end_iteration):
+    """Route the nets afresh over every other kept wire, the trunk held, and
+    return the router's markers as (kind, sources, box in DBU)."""
+    tcl("global_route -start_incremental")
+    for net in nets:
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+    tcl(f"global_route -end_incremental -congestion_report_file {reports}/{output}_{tag}_congestion.rpt -verbose")
+    report = f"{reports}/{output}_{tag}_drc.rpt"
+    if os.path.exists(report):
+        os.remove(report)
+    tcl(f"detailed_route -output_drc {report} -verbose 1 -droute_end_iter {end_iteration}")
+    markers = []
+    if os.path.exists(report):
+        text = open(report).read()
+        found = re.findall(r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", text)
+        if len(found) != text.count("violation type"):
+            sys.exit(f"{report}: a marker not understood")
+        unit = block.getDbUnitsPerMicron()
+        for kind, sources, x1, y1, x2, y2, layer in found:
+            box = tuple(int(round(float(value) * unit)) for value in (x1, y1, x2, y2))
+            markers.append((kind, sources.split(), box))
+    unrouted = [net.getName() for net in nets if net.getWire() is None]
+    if unrouted:
+        sys.exit(f"{tag}: {len(unrouted)} nets left unrouted, {unrouted[0]} first")
+    return markers
+
+
+# The Python session leaves the router on one thread unless told
+tcl(f"set_thread_count {os.environ['THREADS']}")
+tcl(f"set_routing_layers -signal {os.environ['MIN_LAYER']}-{os.environ['MAX_LAYER']} "
+    f"-clock {os.environ['MIN_LAYER']}-{os.environ['MAX_LAYER']}")
+tcl(f"set_global_routing_layer_adjustment Metal2 {os.environ['GRT_ADJUST_METAL2']}")
+tcl(f"set_global_routing_layer_adjustment Metal3 {os.environ['GRT_ADJUST_METAL3']}")
+tcl(f"set_global_routing_layer_adjustment Metal4-Metal5 {os.environ['FINAL_ADJUST_UPPER']}")
+tcl("remove_fillers")
+hold()
+markers = route(neighbours, f"pass{pass_number}", os.environ["TRUNK_ITERATIONS"])
+print(f"pass {pass_number}: {len(markers)} router markers")
+release()
+
+if markers:
+    # Keep the tapers near each marker in the next pass, which starts
+    # again from the input database
+    with open(zone_file, "a") as listing:
+        if pass_number == 1:
+            listing.write(f"# Zones around the router's markers (box in DBU, marker), {os.environ['TRUNK_ZONE']} um beyond each\n")
+        for kind, sources, box in markers:
+            listing.write(f"{box[0] - zone} {box[1] - zone} {box[2] + zone} {box[3] + zone} pass {pass_number}: {kind} {' '.join(sources)}\n")
+    odb.write_db(block.getDataBase(), f"{build}/{output}_failed.odb")
+    print(f"pass {pass_number}: {len(markers)} router markers, zones added")
+    sys.exit(3)
+for name, other in other_rules.items():
+    block.findNet(name).setNonDefaultRule(other)
+# Antennas on the new wires: diodes where the rule is broken, placed with
+# every other cell locked, and routed with the trunk held
+def antenna_nets():
+    return int(tcl(f"check_antennas -report_file {reports}/{output}_antenna.rpt"))
+
+
+violations = antenna_nets()
+for round_number in range(1, 5):
+    if violations == 0:
+        break
+    print(f"antenna round {round_number}: {violations} nets over the rule")
+    hold()
+    placed = {inst.getName() for inst in block.getInsts()}
+    tcl(f"repair_antennas -iterations 5 -ratio_margin {20 if round_number == 1 else 50}")
+    locked = [inst for inst in block.getInsts()
+              if inst.getName() in placed and inst.getPlacementStatus() == "PLACED"]
+    for inst in locked:
+        inst.setPlacementStatus("LOCKED")
+    tcl("detailed_placement")
+    for inst in locked:
+        inst.setPlacementStatus("PLACED")
+    report = f"{reports}/{output}_antenna_drc.rpt"
+    tcl(f"detailed_route -output_drc {report} -verbose 1")
+    if os.path.exists(report) and "violation type" in open(report).read():
+        markers.append(("antenna round", [report], (0, 0, 0, 0)))
+    release()
+    violations = antenna_nets()
+
+# Fill the rows, without decap cells
+tcl(f"filler_placement {{{os.environ['FILL_CELLS']}}}")
+tcl("global_connect")
+tcl("check_placement -verbose")
+
+print(f"router markers {len(markers)}, antenna nets {violations}")
+if markers or violations:
+    odb.write_db(block.getDataBase(), f"{build}/{output}_failed.odb")
+    sys.exit(f"{output}: not clean, written as {output}_failed.odb")
+odb.write_db(block.getDataBase(), f"{build}/{output}.odb")

@@ -30,6 +30,12 @@ a fault of the command. One of the project's own checks, the trunk width,
 fails and is listed there too. RTL freeze is declared at commit c3354bc:
 later RTL changes need a reason from a report, a review or a failing test.
 
+The flow now ends routing with stage 5_11_trunk (flow/trunk_width.py),
+which widens the core clock trunk's pin-access tapers to the trunk rule
+and routes the nets beside them afresh around the held trunk. Run z was
+made before it, and stays the run of record until a sign-off run of the
+new stage lands (runs/route.rst, "Run zc").
+
 `make signoff` in a clean checkout of commit 6f52002 (8 threads, flow the
 same as run z's but for comments) rebuilt every stage from synthesis. Its
 routed databases and final netlist are identical to run z's, and its
@@ -114,7 +120,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | Flow stages into build/venc_chip |
-| `make cts`, `make route` | Clock tree, and routing through the ECO, the reroute and five ECO passes on the routes |
+| `make cts`, `make route` | Clock tree, and routing through the ECO, the reroute, five ECO passes on the routes and the trunk stage |
 | `make final`, `make views`, `make gds`, `make handoff` | Final database, SPEF, LEF, Liberty, GDS |
 | `make signoff` | Whole sign-off run and the project's own scripts |
 | `make model-cases` | Regenerates tests/cases from the reference model |
