@@ -35,6 +35,8 @@ eco_z1                 12        droute     not timed    n/a       n/a       0  
 run_z                  12        signoff    +0.135       0.000     +0.046    0         0      1,024,880       signoff_z/summary.txt
 rebuild                12        signoff    +0.135       0.000     +0.046    0         0      1,024,880       signoff_rebuild/summary.txt
 run_t                  12        signoff    +0.136       0.000     +0.052    0         98+70  1,024,880       signoff_t/summary.txt
+run_za                 12        signoff    +0.136       0.000     +0.052    0         20+14  1,024,886       signoff_za/summary.txt
+run_zc                 12        signoff    +0.136       0.000     +0.052    0         0      1,024,886       signoff_zc/summary.txt
 =====================  ========  =========  ===========  ========  ========  ========  =====  ==============  ====================
 
 The placed runs report WNS as 0.000 when no path fails; the worst slack of
@@ -53,8 +55,13 @@ third, signed off. Run y is the fourth pass on heavier
 wires, a failed attempt (one antenna net); its DRC column counts that net.
 eco_z1 is the fifth pass on run x's fourth, routed over every kept wire,
 which stopped on 98 cut trunk nets (its DRC column). Run z is the fifth
-pass with the trunk routed afresh, signed off, the run of record. rebuild
+pass with the trunk routed afresh, signed off, the run of record until run zc. rebuild
 is ``make signoff`` in a clean checkout of commit 6f52002, which rebuilt
 run z's databases exactly. Run t widened the trunk's pin-access tapers
 on run z's database and failed sign-off on Metal2 spacing (its DRC column:
-98 routing markers and 70 of the kit's deck), a failed attempt.
+98 routing markers and 70 of the kit's deck), a failed attempt. Run za
+widened them with stage 5_11_trunk, which routes the nets beside them
+afresh around the held trunk, and failed sign-off at the SRAM clock pins
+(its DRC column: 20 routing markers and 14 of the kit's deck). Run zc is
+the stage as committed, with the tapers at macro pins left narrow, signed
+off with ``--record``: the run of record.

@@ -723,3 +723,105 @@ before the trunk is widened. Its other items passed (28, LVS among them, with se
 +0.052 ns), and the project's trunk-width check passed on it (2,740
 segments, none narrow), which is what the layout rules forbid here.
 Records in runs/signoff_t.
+
+Runs za and zc: the trunk widened around held wires
+---------------------------------------------------
+
+A fourth attempt on the trunk width keeps run t's rewrite of the tapers at
+full width, and moves the neighbours instead of the trunk. Stage
+5_11_trunk (flow/trunk_width.py, with flow/trunk_list.tcl for the trunk's
+names and the DEF that holds its patches) does, on run z's 5_10_eco:
+
+1. writes each trunk wire again with the clock_trunk rule on every path,
+   but for the tapers in a zone (below), and lists the segments that grew;
+2. lists every other net with a wire or via on a grown segment's layer
+   within 0.5 um of it (TRUNK_HALO; Metal2's widest spacing rule, M2.e, is
+   0.24 um);
+3. holds the trunk: each trunk net's wire is detached from it, the net is
+   made special, and the wire's segments, vias and patches stand as its
+   special wires, so that the router keeps clear of them and cannot taper
+   them again;
+4. takes the listed nets' wires off and routes them in detail for 20 of
+   the router's iterations (TRUNK_ITERATIONS) over every other kept wire;
+5. gives the trunk its own wires back and checks that they did not change.
+
+Where a pass leaves a router marker, its box grown by 1 um (TRUNK_ZONE)
+becomes a zone, and the next pass starts again from 5_10_eco with the
+tapers in every zone left as the router drew them; the Makefile stops
+after four passes (TRUNK_PASSES). A clean pass then repairs antennas with
+the trunk held and places the fill cells.
+
+Three things were found on the way. The router reads the guides of a held
+net and stops on them (DRT-0218 on core_clk_core and two leaf nets), so
+the held nets' guides are cleared; no later stage routes the trunk. In a
+Python session the router runs on one thread unless set_thread_count is
+given (cpu time equal to elapsed time in the first trial). And a Tcl
+command that fails inside the Python session only prints its error: the
+filler call of run za failed that way (STA-0565) and the database was
+written without fill, so the script's Tcl calls now stop on an error. A
+trial whose second pass routed only the markers' nets over the first
+pass's wires stalled at 35 markers and was stopped.
+
+Run za (the stage without macro zones; fill placed by hand on its result,
+then ``make signoff`` at 4 threads; records in runs/signoff_za): the first
+pass grew 236 segments, routed 47 neighbours and left 19 markers; the
+second, with 19 zones, kept 20 tapers, grew 220 segments, routed 40 nets
+and left none, and one antenna net took a diode. Sign-off failed it:
+
+::
+
+    FAIL  routing      4 of 6 items passed, 1383 s
+            fail rules/Metal_Spacing/Metal2: 20 in .../routing/violations.txt:
+            clknet_2_0_1_core_clk_pad and inst:u_core.u_band_store.bs_a1.u_sram at 826.395 856.555 um, ...
+    FAIL  drc          3 of 4 items passed, 1957 s
+            fail rule/M2.b: 14 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (824.87, 856.47) ...
+
+Every marker lies at an SRAM clock pin on the trunk (A_CLK or A_BIST_CLK
+of bs_a0, bs_a1, bs_a4, bs_b1, cb0, cb1 and the output FIFO): a taper
+widened there comes within 0.21 um of the macro's next pin or of the net
+on it. The router judges neither, since the held wire and the macro's pins
+are both fixed to it. The other 28 items passed, LVS and timing among them
+(setup +0.136 ns, hold +0.052 ns), and the trunk-width check found 16 of
+2,740 segments narrow.
+
+The stage therefore also keeps, from the first pass on, the tapers within
+1 um of each of the trunk's 14 macro pins. Run zc is the committed stage
+on run z's 5_10_eco (8 threads): the first pass kept 17 tapers, grew 222
+segments, routed 38 nets and left 17 markers; the second, with 31 zones,
+kept 32 tapers, grew 211 segments, routed 31 nets and left none, and one
+antenna net took a diode.
+Run zc is that database through ``make signoff`` (8 threads, with
+``--record``; records in runs/signoff_zc, the stage's pass lines and zones
+in runs/signoff_zc/trunk_stage.txt):
+
+=========================  ==============  ==============
+Figure (sign-off)          Run z           Run zc
+=========================  ==============  ==============
+Verdict                    OPEN, 28 pass   OPEN, 28 pass
+Routing markers, DRC       none            none
+Setup, func, slow          +0.135 ns       +0.136 ns
+Hold, fast                 +0.046 ns       +0.052 ns
+Electrical misses          none            none
+Antenna                    none            none
+core_clk insertion, slow   2.958 ns        2.946 ns
+Trunk segments narrow      236 of 2,740    25 of 2,740
+Power                      74.88 mW        74.87 mW
+Cell area                  1,024,880 um2   1,024,886 um2
+Wire length                3,837,798 um    3,837,813 um
+Current density, worst     65.5% (VSS)     65.2% (VSS)
+=========================  ==============  ==============
+
+The only open item is routing's top_layer, the tool row. The record item
+wrote runs/signoff.csv from run zc. The project's checks pass but for the
+trunk width: 25 segments, all 0.2 um tapers that the stage left in a zone
+(18 within 2 um of the trunk's SRAM clock pins, and 7 on three gated-clock
+nets of the band store and the transpose where the first pass left
+markers). Run zc becomes the run of
+record. This fourth attempt cut the narrow segments from 236 to 25 but did
+not close the item, which stays open with run zc's figure. What limits it
+now is the room at those pins: at an SRAM's clock pin the next pin is
+0.21 um away, and at the others a neighbour's pin access sits beside the
+taper. Closing it would need those neighbouring cells moved apart by
+placement, which the routed database no longer allows without routing
+their nets again. (Run z's current-density row in the README gave the
+VDD figure, 64.7%; the worse rail, VSS, had 65.5%.)

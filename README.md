@@ -13,43 +13,46 @@ with the core clock at 115 MHz at the slow corner.
 The picture is the final database of run z (flow of commit 1670356, cells
 only, wires not drawn): band store in the south-west, two columns of five
 macros with a 200 um gap between them, coefficient buffers on the north
-edge, output FIFO on the east edge. Each colour is one unit.
+edge, output FIFO on the east edge. Each colour is one unit. The same
+picture drawn from run zc's final database came out byte for byte the
+same, since the trunk stage moves no cell.
 
 ## Status
 
 The design is **not signed off**. The whole `signoff run` of record is run
-z (flow of commit 1670356, RTL of c3354bc; records in runs/signoff_z and
+zc (flow of commit 0edf919, RTL of c3354bc; records in runs/signoff_zc and
 runs/route.rst): the floorplan with a 200 um gap between the band store's
 columns and 90 um channels, routing, four timing ECO passes on the routes,
 each routing every wire again in detail, a fifth pass that mends the last
 electrical misses and routes only the nets that it changes and the clock
-trunk, the final database, GDS with seal ring and fill, and sign-off in all
-four modes at the three corners. Its verdict is SIGNOFF OPEN: 28 items
-pass, none fails, and one is open on the pending list (signoff/pending),
-a fault of the command. One of the project's own checks, the trunk width,
-fails and is listed there too. RTL freeze is declared at commit c3354bc:
-later RTL changes need a reason from a report, a review or a failing test.
+trunk, stage 5_11_trunk, which widens the trunk's pin-access tapers and
+routes the nets beside them afresh around the held trunk, the final
+database, GDS with seal ring and fill, and sign-off in all four modes at
+the three corners. Its verdict is SIGNOFF OPEN: 28 items pass, none fails,
+and one is open on the pending list (signoff/pending), a fault of the
+command. One of the project's own checks, the trunk width, fails on 25
+segments and is listed there too. RTL freeze is declared at commit
+c3354bc: later RTL changes need a reason from a report, a review or a
+failing test.
 
-The flow now ends routing with stage 5_11_trunk (flow/trunk_width.py),
-which widens the core clock trunk's pin-access tapers to the trunk rule
-and routes the nets beside them afresh around the held trunk. Run z was
-made before it, and stays the run of record until a sign-off run of the
-new stage lands (runs/route.rst, "Run zc").
+Run zc was made from run z's fifth pass (5_10_eco.odb, which the clean
+rebuild below made again bit for bit) through the stage of commit 0edf919
+and every later stage, in a build folder set up by hand; a clean rebuild of
+commit 0edf919 itself has not been run. `make signoff` in a clean checkout
+of commit 6f52002 (8 threads, the flow of run z but for comments) rebuilt
+every stage from synthesis: its routed databases and final netlist are
+identical to run z's, and its sign-off verdict was SIGNOFF OPEN with 29
+items passing, the record item among them (runs/signoff_rebuild,
+runs/route.rst). CI (`.ci/run` in a clean clone with an empty HOME) passed
+on commit 1bdcdc4; the trunk stage is not part of CI's flow.
 
-`make signoff` in a clean checkout of commit 6f52002 (8 threads, flow the
-same as run z's but for comments) rebuilt every stage from synthesis. Its
-routed databases and final netlist are identical to run z's, and its
-sign-off verdict is SIGNOFF OPEN with 29 items passing, the record item
-among them (runs/signoff_rebuild, runs/route.rst). CI (`.ci/run` in a
-clean clone with an empty HOME) passed on commit 1bdcdc4.
-
-Passed in run z: lock, design, bench (17 of 17), coverage, mutants, size,
+Passed in run zc: lock, design, bench (17 of 17), coverage, mutants, size,
 structure, gate-level runs on the final netlist (BIST of all 13 macros with
 stuck cells included), equivalence, RTL against netlist, crossings,
-placement, macros, grid, power (74.88 mW), IR drop (0.64% on the worse
+placement, macros, grid, power (74.87 mW), IR drop (0.64% on the worse
 rail), corners, SDC checks, constraints, exceptions, antennas, parasitics,
 DRC with the density rules, LVS, the goal on segment cycles, setup and hold
-in every mode (setup +0.135 ns at the slow corner, hold +0.046 ns at the
+in every mode (setup +0.136 ns at the slow corner, hold +0.052 ns at the
 fast corner), clock slew, and slew, capacitance and fanout at every corner.
 Sign-off wrote runs/signoff.csv from it.
 
@@ -59,44 +62,52 @@ Open, each a row of signoff/pending:
   pads on TopMetal2, as nets above Metal5; `make check-routing`
   (checks/routing_layers.py) stands in for it and passes: every signal and
   clock wire is on Metal1 to Metal5, and every port pin above Metal5 lies on
-  a bond pad. Tried again with signoff 1.6d on runs v, w, x and z;
-- the project's trunk-width check: 236 of 2,740 core clock trunk segments
-  are under twice the minimum width, all 0.2 um wide and at most 3.34 um
-  long, each with an end within 1.02 um of a cell on its net, where the
-  detailed router tapers the trunk rule at pin access. That setting
-  (AUTO_TAPER_NDR_NETS) is exposed in neither this OpenROAD build's Tcl
-  commands nor its Python module. Run t rewrote the trunk's wires at full
-  width on run z's database (runs/tools/trunk_widen_probe.py) and failed
-  sign-off on 98 Metal2 spacing markers beside the widened tapers and 70
-  of the kit's DRC deck, since a full-width wire does not fit beside the
-  neighbouring wires at those pins. That is the third attempt that missed,
-  so the item stays open with run z's figure.
+  a bond pad. Tried again with signoff 1.6d on runs v, w, x and z, once
+  more on run z in a later session, and it fails the same way on run zc;
+- the project's trunk-width check: 25 of 2,740 core clock trunk segments
+  are under twice the minimum width (run zc), all 0.2 um pin-access tapers
+  that the detailed router draws within three tracks of a cell pin (its
+  AUTO_TAPER_NDR_NETS setting, exposed in neither this OpenROAD build's Tcl
+  commands nor its Python module). Stage 5_11_trunk widens the other 211
+  and routes their neighbours afresh, but leaves narrow the tapers at the
+  trunk's SRAM clock pins (18 segments), whose next pins stand 0.21 um
+  away, and those where its first pass left router markers beside a
+  neighbour's pin access (7 segments on three gated-clock nets); widened
+  at the SRAM pins they broke sign-off's spacing rule in run za. Four
+  attempts have missed (runs/route.rst: the rule given back before each
+  route, the trunk routed afresh in run z with 236 narrow, run t's
+  full-width rewrite, and run zc's stage), so the item stays open with run
+  zc's figure. Closing it would need the cells beside those pins moved
+  apart by placement.
 
-| Target | Requirement | Measured in run z |
+| Target | Requirement | Measured in run zc |
 |---|---|---|
 | Logic cells | about 33,000, NUM_CAND 12 to 20 | 33,581 at NUM_CAND 12 (+1.8%), the smallest legal size |
-| Setup, slow corner | no negative slack | met, worst +0.135 ns in func, capture and mbist (run v: -0.049 ns); recovery met |
-| Hold | no negative slack | met, worst +0.046 ns at the fast corner |
-| Insertion delay | 3.5 ns pad to flop | passes: core_clk 2.958 ns at the slow corner, vid_clk and sys_clk under it (checks/insertion_delay.tcl) |
-| Core clock trunk | twice minimum width | 236 of 2,740 segments under twice the minimum width, all pin-access tapers (open) |
+| Setup, slow corner | no negative slack | met, worst +0.136 ns in func, capture and mbist (run v: -0.049 ns); recovery met |
+| Hold | no negative slack | met, worst +0.052 ns at the fast corner |
+| Insertion delay | 3.5 ns pad to flop | passes: core_clk 2.946 ns at the slow corner, vid_clk and sys_clk under it (checks/insertion_delay.tcl) |
+| Core clock trunk | twice minimum width | 25 of 2,740 segments under twice the minimum width, all pin-access tapers at SRAM clock pins and three clock gates (open; run z: 236) |
 | Routing | no DRC, signals on Metal1 to Metal5 | no open net, no rule marker; signal wires on Metal1 to Metal5 only (checks/routing_layers.py), ports on the bond pads on TopMetal2 |
 | Antennas | none | none |
 | DRC, LVS | kit deck with density; LVS clean | both pass |
 | Electrical, clock slew | limits of the libraries | pass at every corner in every mode (run x: 4 capacitance misses at the slow corner); clock slew passes |
 | IR drop | 1.6% per rail | passes: worst rail 0.64% (signoff ir) |
-| Current density | under 60% of DC limits at 1.25 x power | passes, worst 64.7% of the derated limit on Metal1 (checks/current_density.py) |
-| Utilization | 53%, square core | 53.90% in run z's final database (signoff's figure), core 2,328.48 um square, die 3,092.04 um |
-| Scan | five chains, shift exactly | all five chains (2,276, 2,276, 2,276, 471 and 885 flops) shift exactly on run z's final netlist (`make check-scan`) |
+| Current density | under 60% of DC limits at 1.25 x power | passes, worst 65.2% of the derated limit on Metal1 of VSS (checks/current_density.py; run z's row gave 64.7%, its VDD figure, where VSS had 65.5%) |
+| Utilization | 53%, square core | 53.90% in run zc's final database (signoff's figure), core 2,328.48 um square, die 3,092.04 um |
+| Scan | five chains, shift exactly | all five chains (2,276, 2,276, 2,276, 471 and 885 flops) shift exactly on run zc's final netlist (`make check-scan`) |
 | Reset | control outputs known after reset | passes on the final netlist |
 
-What changed since run x (runs/route.rst): each of the four ECO passes
-routes every wire again in detail, which moved wires enough to put pins
-that a pass had left just under a limit over it, and three attempts with
-wider margins each left some misses. The fifth pass lists the misses on
-wires 5% heavier than extracted, sizes up weak buffers or buffers the
-driver or load, and routes only the changed nets over the kept wires. The
-trunk's wires are routed afresh with it, since a trial that kept them
-came out with 98 of the 193 trunk nets cut.
+What changed since run z (runs/route.rst): stage 5_11_trunk takes run z's
+fifth pass, writes each trunk wire again with the trunk rule on every
+pin-access taper, holds the trunk as special wiring and routes the 31 to
+38 nets beside the widened tapers afresh around it. A pass that leaves a
+router marker makes the next one start again with the tapers near it left
+narrow; the tapers at the trunk's SRAM clock pins are left narrow from the
+start, since widened there they broke the spacing rule to the macro's next
+pin (run za). Run zc needed two passes. The narrow trunk segments fell
+from 236 to 25. The other figures moved little: setup +0.5 ps, hold
++5.6 ps, core_clk insertion -12 ps, cell area +6 um2 (one antenna diode),
+power -0.01 mW.
 
 ## Running it
 
