@@ -5,39 +5,39 @@ Every run that decided something is a row here, failed ones too. Setup and
 hold slack are for the func mode at the slow corner unless a row says
 otherwise. Placement rows use estimated parasitics and ideal clocks.
 
-=====================  ========  =========  ===========  ========  ========  ========  =====  ==============  ====================
-Run                    NUM_CAND  Stage      WNS (ns)     TNS (ns)  Hold      Overflow  DRC    Cell area um2   Record
-=====================  ========  =========  ===========  ========  ========  ========  =====  ==============  ====================
-size sweep             12 to 20  synthesis  not timed    n/a       n/a       n/a       n/a    see record      size.rst
-place_nc16             16        placement  0.000        0.000     not run   not run   n/a    688,432         place.rst
-place_nc12             12        placement  +0.027       0.000     not run   not run   n/a    654,487         place.rst
-place_cts              12        cts        -0.379       -1.690    +0.053    not run   n/a    654,881         cts.rst
-cts_dct                12        cts        -0.047       -0.141    +0.033    not run   n/a    662,227         cts.rst
-route_probe            12        groute     not timed    n/a       n/a       see rst   n/a    654,881         route.rst
-cts_final              12        cts        -0.198       -0.736    +0.064    not run   n/a    see record      cts.rst
-route_probe2           12        groute     not timed    n/a       n/a       see rst   n/a    see record      route.rst
-route_probe3           12        groute     not timed    n/a       n/a       4,992     n/a    see record      route.rst
-groute_a               12        groute     -0.070       n/a       -0.909    0         n/a    see record      route.rst
-fence                  12        cts        -1.064       -8.190    -0.078    stopped   n/a    see record      route.rst
-run_k                  12        signoff    -7.070       see rst   -0.876    0         0      1,040,446       signoff_k/summary.txt
-run_m                  12        signoff    -6.906       -26.47    -0.912    0         97 op  1,045,093       signoff_m/summary.txt
-eco_2                  12        droute     not timed    n/a       n/a       0         stop   n/a             route.rst
-eco_k8                 12        droute     not timed    n/a       n/a       0         0 op   n/a             route.rst
-run_p                  12        signoff    -0.601       -2.981    -0.096    0         0      see record      signoff_p/summary.txt
-eco_q                  12        final      -0.055       -0.055    -0.151    0         n/a    n/a             route.rst
-run_r                  12        signoff    -0.049       -0.049    met       0         0      void, see rst   route.rst
-run_v                  12        signoff    -0.049       -0.049    +0.020    0         0      1,020,950       signoff_v/summary.txt
-eco_u3                 12        droute     -0.063 rep.  n/a       n/a       0         1 ant  n/a             route.rst
-run_w                  12        signoff    +0.139       0.000     +0.005    0         0      1,023,735       signoff_w/summary.txt
-run_x                  12        signoff    +0.135       0.000     +0.054    0         0      1,024,672       signoff_x/summary.txt
-run_y                  12        signoff    +0.047       0.000     +0.002    0         1 ant  1,026,275       signoff_y/summary.txt
-eco_z1                 12        droute     not timed    n/a       n/a       0         98 cut n/a             route.rst
-run_z                  12        signoff    +0.135       0.000     +0.046    0         0      1,024,880       signoff_z/summary.txt
-rebuild                12        signoff    +0.135       0.000     +0.046    0         0      1,024,880       signoff_rebuild/summary.txt
-run_t                  12        signoff    +0.136       0.000     +0.052    0         98+70  1,024,880       signoff_t/summary.txt
-run_za                 12        signoff    +0.136       0.000     +0.052    0         20+14  1,024,886       signoff_za/summary.txt
-run_zc                 12        signoff    +0.136       0.000     +0.052    0         0      1,024,886       signoff_zc/summary.txt
-=====================  ========  =========  ===========  ========  ========  ========  =====  ==============  ====================
+=====================  ========  =========  ===========  ========  ========  ========  ======  ==============  ====================
+Run                    NUM_CAND  Stage      WNS (ns)     TNS (ns)  Hold      Overflow  DRC     Cell area um2   Record
+=====================  ========  =========  ===========  ========  ========  ========  ======  ==============  ====================
+size sweep             12 to 20  synthesis  not timed    n/a       n/a       n/a       n/a     see record      size.rst
+place_nc16             16        placement  0.000        0.000     not run   not run   n/a     688,432         place.rst
+place_nc12             12        placement  +0.027       0.000     not run   not run   n/a     654,487         place.rst
+place_cts              12        cts        -0.379       -1.690    +0.053    not run   n/a     654,881         cts.rst
+cts_dct                12        cts        -0.047       -0.141    +0.033    not run   n/a     662,227         cts.rst
+route_probe            12        groute     not timed    n/a       n/a       see rst   n/a     654,881         route.rst
+cts_final              12        cts        -0.198       -0.736    +0.064    not run   n/a     see record      cts.rst
+route_probe2           12        groute     not timed    n/a       n/a       see rst   n/a     see record      route.rst
+route_probe3           12        groute     not timed    n/a       n/a       4,992     n/a     see record      route.rst
+groute_a               12        groute     -0.070       n/a       -0.909    0         n/a     see record      route.rst
+fence                  12        cts        -1.064       -8.190    -0.078    stopped   n/a     see record      route.rst
+run_k                  12        signoff    -7.070       see rst   -0.876    0         0       1,040,446       signoff_k/summary.txt
+run_m                  12        signoff    -6.906       -26.47    -0.912    0         97 op   1,045,093       signoff_m/summary.txt
+eco_2                  12        droute     not timed    n/a       n/a       0         stop    n/a             route.rst
+eco_k8                 12        droute     not timed    n/a       n/a       0         0 op    n/a             route.rst
+run_p                  12        signoff    -0.601       -2.981    -0.096    0         0       see record      signoff_p/summary.txt
+eco_q                  12        final      -0.055       -0.055    -0.151    0         n/a     n/a             route.rst
+run_r                  12        signoff    -0.049       -0.049    met       0         0       void, see rst   route.rst
+run_v                  12        signoff    -0.049       -0.049    +0.020    0         0       1,020,950       signoff_v/summary.txt
+eco_u3                 12        droute     -0.063 rep.  n/a       n/a       0         1 ant   n/a             route.rst
+run_w                  12        signoff    +0.139       0.000     +0.005    0         0       1,023,735       signoff_w/summary.txt
+run_x                  12        signoff    +0.135       0.000     +0.054    0         0       1,024,672       signoff_x/summary.txt
+run_y                  12        signoff    +0.047       0.000     +0.002    0         1 ant   1,026,275       signoff_y/summary.txt
+eco_z1                 12        droute     not timed    n/a       n/a       0         98 cut  n/a             route.rst
+run_z                  12        signoff    +0.135       0.000     +0.046    0         0       1,024,880       signoff_z/summary.txt
+rebuild                12        signoff    +0.135       0.000     +0.046    0         0       1,024,880       signoff_rebuild/summary.txt
+run_t                  12        signoff    +0.136       0.000     +0.052    0         98+70   1,024,880       signoff_t/summary.txt
+run_za                 12        signoff    +0.136       0.000     +0.052    0         20+14   1,024,886       signoff_za/summary.txt
+run_zc                 12        signoff    +0.136       0.000     +0.052    0         0       1,024,886       signoff_zc/summary.txt
+=====================  ========  =========  ===========  ========  ========  ========  ======  ==============  ====================
 
 The placed runs report WNS as 0.000 when no path fails; the worst slack of
 place_nc12 is in place_nc12/worst_path.txt.

@@ -44,7 +44,7 @@ every stage from synthesis: its routed databases and final netlist are
 identical to run z's, and its sign-off verdict was SIGNOFF OPEN with 29
 items passing, the record item among them (runs/signoff_rebuild,
 runs/route.rst). CI (`.ci/run` in a clean clone with an empty HOME) passed
-on commit 1bdcdc4; the trunk stage is not part of CI's flow.
+on commit 64244a3; the trunk stage is not part of CI's flow.
 
 Passed in run zc: lock, design, bench (17 of 17), coverage, mutants, size,
 structure, gate-level runs on the final netlist (BIST of all 13 macros with
