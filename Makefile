@@ -109,10 +109,11 @@ $(BUILD_DIR)/5_7_eco.odb: $(BUILD_DIR)/5_6_eco_slow.spef flow/eco_route.tcl flow
 	test -s $@
 
 # A third pass, which also gives the registers whose clock pin sees a slow
-# edge a clock buffer of their own, and buffers the slew and capacitance
-# misses of the extracted wires
-$(BUILD_DIR)/5_8_eco.odb: $(BUILD_DIR)/5_7_eco_slow.spef flow/eco_route.tcl flow/clock_trunk.tcl
-	$(RUN) env ECO_INPUT=5_7_eco ECO_OUTPUT=5_8_eco ECO_BUFFER_SLEW=$(ECO_LATE_BUFFER_SLEW) \
+# edge a clock buffer of their own, gives the SRAM clock pins on the trunk
+# a leaf net of their own, and buffers the slew and capacitance misses of
+# the extracted wires
+$(BUILD_DIR)/5_8_eco.odb: $(BUILD_DIR)/5_7_eco_slow.spef flow/eco_route.tcl flow/clock_trunk.tcl flow/sram_clock.tcl
+	$(RUN) env ECO_INPUT=5_7_eco ECO_OUTPUT=5_8_eco ECO_BUFFER_SLEW=$(ECO_LATE_BUFFER_SLEW) ECO_SRAM_CLOCK_SPLIT=1 \
 	    ECO_CLOCK_PIN_SLEW=$(ECO_CLOCK_PIN_SLEW) ECO_ELECTRICAL=$(ECO_ELECTRICAL_MARGIN) $(OPENROAD) flow/eco_route.tcl \
 	    > $(LOG_DIR)/5_8_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_8_eco.log; false)
 	test -s $@
@@ -149,7 +150,7 @@ $(BUILD_DIR)/5_11_trunk.odb: $(BUILD_DIR)/5_10_eco.def flow/trunk_width.py
 	rm -f $(LOG_DIR)/5_11_trunk.log
 	for pass in $$(seq 1 $(TRUNK_PASSES)); do \
 	    $(RUN) env TRUNK_INPUT=5_10_eco TRUNK_OUTPUT=5_11_trunk TRUNK_PASS=$$pass TRUNK_HALO=$(TRUNK_HALO) \
-	        TRUNK_ZONE=$(TRUNK_ZONE) TRUNK_ITERATIONS=$(TRUNK_ITERATIONS) $(PYROAD) flow/trunk_width.py \
+	        TRUNK_ZONE=$(TRUNK_ZONE) TRUNK_NUDGE=$(TRUNK_NUDGE) TRUNK_ITERATIONS=$(TRUNK_ITERATIONS) $(PYROAD) flow/trunk_width.py \
 	        >> $(LOG_DIR)/5_11_trunk.log 2>&1 && break; \
 	    status=$$?; [ $$status -eq 3 ] || { tail -20 $(LOG_DIR)/5_11_trunk.log; exit $$status; }; \
 	done

@@ -147,6 +147,9 @@ TRUNK_HALO ?= 0.5
 # next keeps the tapers within TRUNK_ZONE (um) of each marker left narrow
 TRUNK_ITERATIONS ?= 20
 TRUNK_ZONE ?= 1.0
+# Sites of padding on each side of a cell that a pass moves away from a
+# marker beside a widened taper
+TRUNK_NUDGE ?= 2
 TRUNK_PASSES ?= 4
 
 # Routing

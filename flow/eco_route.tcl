@@ -189,6 +189,19 @@ if {[info exists ::env(ECO_CLOCK_PIN_SLEW)]} {
 }
 puts "clock pin buffers added: $clock_pin_buffers"
 
+# A pass that sets ECO_SRAM_CLOCK_SPLIT gives the SRAM clock pins that hang
+# on the core clock trunk a leaf net of their own, driven by a twin of their
+# buffer (flow/sram_clock.tcl). The twins' nets have no wires while this
+# pass times, so the next pass, on their extracted wires, repairs the hold
+# misses that they bring: done in the last pass instead, on run z's fourth
+# pass's routes, the twin's net above took 0.1 ns longer to reach another
+# buffer, and hold at two SRAMs' inputs fell to -0.09 ns.
+if {[info exists ::env(ECO_SRAM_CLOCK_SPLIT)]} {
+    source flow/clock_trunk.tcl
+    source flow/sram_clock.tcl
+    split_sram_clocks $tag
+}
+
 # A later pass, which sets ECO_ELECTRICAL, buffers the slew and capacitance
 # misses that the extracted wires show. repair_design judges each net by its
 # own Steiner estimate, not by the routed wire: on run u's routes it found 64

@@ -3,9 +3,11 @@
 # Usage: openroad -python -exit flow/trunk_width.py, once for each pass
 # Environment: BUILD_DIR, REPORT_DIR, THREADS, TRUNK_INPUT and TRUNK_OUTPUT
 # (stage names), TRUNK_PASS (1, 2, ...), TRUNK_HALO and TRUNK_ZONE (um),
+# TRUNK_NUDGE (sites),
 # TRUNK_ITERATIONS, MIN_LAYER, MAX_LAYER, GRT_ADJUST_METAL2,
 # GRT_ADJUST_METAL3, FINAL_ADJUST_UPPER, FILL_CELLS.
-# Exit status 3: the pass left router markers and added their zones.
+# Exit status 3: the pass left router markers and added their zones or the
+# cells to move beside them.
 #
 # The detailed router draws a net with a non-default rule at the layer's
 # minimum width within three tracks of each cell pin (its pin-access taper,
@@ -18,7 +20,12 @@
 # the trunk gets its own wires back. Where a pass leaves a router marker
 # after TRUNK_ITERATIONS of the router's iterations, the next pass starts
 # again from the input with the tapers near each such marker left as the
-# router drew them; the Makefile stops after TRUNK_PASSES passes. flow/trunk_list.tcl writes the trunk's
+# router drew them, unless a cell off the trunk has a pin of the marker's
+# other net within TRUNK_ZONE of it: then the next pass moves that cell
+# away with TRUNK_NUDGE sites of padding on each side, its nets routed
+# afresh too, and widens the tapers there again. A marker whose cells were
+# moved in an earlier pass gets a zone. The Makefile stops after
+# TRUNK_PASSES passes. flow/trunk_list.tcl writes the trunk's
 # names and the input's DEF, from which the wires' patches are read, since
 # the Python binding cannot read a patch from the database
 # (dbWireDecoder.getRect takes output arguments).
@@ -278,11 +285,14 @@ for net in trunk:
             zones.append((box.xMin() - zone, box.yMin() - zone, box.xMax() + zone, box.yMax() + zone))
 print(f"{len(zones)} macro pins on the trunk")
 zone_file = f"{reports}/{output}_zones.txt"
+nudges = []
 if pass_number > 1:
     if not os.path.exists(zone_file):
         sys.exit(f"pass {pass_number} without {zone_file}")
     for line in open(zone_file):
-        if not line.startswith("#"):
+        if line.startswith("nudge "):
+            nudges.append(line.split()[1])
+        elif not line.startswith("#"):
             zones.append(tuple(int(value) for value in line.split()[:4]))
 elif os.path.exists(zone_file):
     os.remove(zone_file)
@@ -423,19 +433,88 @@ tcl(f"set_global_routing_layer_adjustment Metal2 {os.environ['GRT_ADJUST_METAL2'
 tcl(f"set_global_routing_layer_adjustment Metal3 {os.environ['GRT_ADJUST_METAL3']}")
 tcl(f"set_global_routing_layer_adjustment Metal4-Metal5 {os.environ['FINAL_ADJUST_UPPER']}")
 tcl("remove_fillers")
+
+# Move the cells named by earlier passes away from the trunk, every other
+# cell locked, and route their nets afresh too
+if nudges:
+    sites = int(os.environ["TRUNK_NUDGE"])
+    moved = [block.findInst(name) for name in nudges]
+    if None in moved:
+        sys.exit(f"nudge: {nudges[moved.index(None)]} is no cell")
+    before = {inst.getName(): inst.getLocation() for inst in moved}
+    locked = [inst for inst in block.getInsts() if inst.getPlacementStatus() == "PLACED" and inst not in moved]
+    for inst in locked:
+        inst.setPlacementStatus("LOCKED")
+    for name in nudges:
+        tcl(f"dpl::set_padding_inst [[ord::get_db_block] findInst {{{name}}}] {sites} {sites}")
+    tcl("detailed_placement")
+    for name in nudges:
+        tcl(f"dpl::set_padding_inst [[ord::get_db_block] findInst {{{name}}}] 0 0")
+    for inst in locked:
+        inst.setPlacementStatus("PLACED")
+    rerouted = {net.getName() for net in neighbours}
+    for inst in moved:
+        x, y = inst.getLocation()
+        print(f"pass {pass_number}: nudged {inst.getName()} from {before[inst.getName()]} to ({x}, {y})")
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+                continue
+            if net.getName() in trunk_names:
+                sys.exit(f"nudge: {inst.getName()} is on the trunk")
+            if net.getName() not in rerouted:
+                rerouted.add(net.getName())
+                neighbours.append(net)
+    print(f"pass {pass_number}: {len(nudges)} cells nudged, {len(neighbours)} nets to route")
+
 hold()
 markers = route(neighbours, f"pass{pass_number}", os.environ["TRUNK_ITERATIONS"])
 print(f"pass {pass_number}: {len(markers)} router markers")
 release()
 
+
+
+def nudge_cells(sources, box):
+    """Cells off the trunk with a pin of one of the marker's other nets
+    within the zone of its box."""
+    found = []
+    for source in sources:
+        if not source.startswith("net:") or source[4:] in trunk_names:
+            continue
+        net = block.findNet(source[4:])
+        if net is None:
+            sys.exit(f"marker names {source}, which is no net")
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            master = inst.getMaster()
+            if master.isBlock() or master.isPad() or inst.getPlacementStatus() != "PLACED":
+                continue
+            if any(other.getNet() is not None and other.getNet().getName() in trunk_names for other in inst.getITerms()):
+                continue
+            pin = iterm.getBBox()
+            if (pin.xMin() < box[2] + zone and box[0] - zone < pin.xMax()
+                    and pin.yMin() < box[3] + zone and box[1] - zone < pin.yMax()):
+                if inst.getName() not in found:
+                    found.append(inst.getName())
+    return found
+
+
 if markers:
-    # Keep the tapers near each marker in the next pass, which starts
-    # again from the input database
+    # The next pass starts again from the input database. It moves the
+    # cells beside a marker away from the trunk, or where that was tried
+    # in an earlier pass or no such cell is there, keeps the tapers near
+    # the marker as the router drew them.
     with open(zone_file, "a") as listing:
         if pass_number == 1:
-            listing.write(f"# Zones around the router's markers (box in DBU, marker), {os.environ['TRUNK_ZONE']} um beyond each\n")
+            listing.write(f"# Zones around the router's markers (box in DBU, marker), {os.environ['TRUNK_ZONE']} um beyond each, and cells to move\n")
         for kind, sources, box in markers:
-            listing.write(f"{box[0] - zone} {box[1] - zone} {box[2] + zone} {box[3] + zone} pass {pass_number}: {kind} {' '.join(sources)}\n")
+            cells = nudge_cells(sources, box)
+            if cells and not any(name in nudges for name in cells):
+                for name in cells:
+                    listing.write(f"nudge {name} pass {pass_number}: {kind} {' '.join(sources)}\n")
+                    nudges.append(name)
+            else:
+                listing.write(f"{box[0] - zone} {box[1] - zone} {box[2] + zone} {box[3] + zone} pass {pass_number}: {kind} {' '.join(sources)}\n")
     odb.write_db(block.getDataBase(), f"{build}/{output}_failed.odb")
     print(f"pass {pass_number}: {len(markers)} router markers, zones added")
     sys.exit(3)
