@@ -51,13 +51,14 @@ R7     major     The locked ceiling of 66,000 cells lets         No change to th
 R8     major     ofifo (702.83 um wide) overlapped bs_b0 beside  ofifo on the east edge above the band store's   Floorplan check in CI (overlap, halo,
                  the band store in a 2,320 um core.              rows.                                           orientation) and signoff's macros check.
 R9     major     A 2,800 um die left no room for bond pads and   Die about 3,080 um.                             Floorplan check (utilization 53%, square core, pad
-                 the seal-ring offset.                                                                           sides and order); planned: DRC with the seal ring.
-R10    major     Insertion delay and utilization were not        No change to the lock. The project measures     Floorplan check in CI (utilization); planned:
-                 locked.                                         insertion from each clock pad at every corner   insertion script in make signoff.
-                                                                 and mode, and utilization.
+                 the seal-ring offset.                                                                           sides and order); DRC with the seal ring in make
+                                                                                                                 signoff.
+R10    major     Insertion delay and utilization were not        No change to the lock. The project measures     Floorplan check in CI (utilization); insertion
+                 locked.                                         insertion from each clock pad at every corner   and trunk width (checks/insertion_delay.tcl) in
+                                                                 and mode, and utilization.                      make signoff.
 R11    minor     IR drop and current density were judged on      The power window is one band's encode burst of  Bench run workload prints FIGURE power_from_ns and
-                 the run's average power, about 0.67 of peak.    full-detail noise, printed by the workload.     power_to_ns; planned: ir check and current-density
-                                                                                                                 script on that window.
+                 the run's average power, about 0.67 of peak.    full-detail noise, printed by the workload.     power_to_ns; ir and checks/current_density.py on
+                                                                                                                 that window in make signoff.
 S1     major     The step and the segment number never reached   Word 126 of each half carries F, band,          Every exact bench run compares the ID bytes;
                  the output, so a decoder could not rescale,     segment and step, and every sync block's ID     bench run sysstop checks IDs after a dropped
                  and a dropped segment mislabelled all later     bytes carry them.                               segment.

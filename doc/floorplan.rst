@@ -191,6 +191,14 @@ each tree, driven by an sg13g2_buf_16 because their clock pins allow only
 0.38 ns of slew. It reaches them ahead of their capture registers, as the
 read path needs.
 
+Where the tree builder hangs SRAM clock pins on a net that also feeds clock
+gates or buffers, those pins lie on the trunk, and its last wire there
+cannot be widened beside the macro's next pins, 0.25 um away. The third
+timing ECO pass therefore gives each such net's buffer a twin on the same
+input, which drives the SRAM clock pins alone (``flow/sram_clock.tcl``), so
+that they hang on a leaf net at the same depth of the tree; the fourth pass
+repairs hold on the twins' extracted wires.
+
 The pad-to-pin insertion must stay within 3.5 ns for every clock. It includes
 about 0.6 ns through the input pad and its buffer at the slow corner.
 
@@ -242,9 +250,14 @@ Target                     Database                        Contents
 ``make route``             ``5_1_groute.odb`` to           Global route and repair, antennas, detailed
                            ``5_5_reroute.odb``             route, an ECO on its extracted wires and a
                                                            new route of the ECO placement
-                           ``5_6_eco.odb``                 Two timing ECO passes on the routes, each
-                           ``5_7_eco.odb``                 routing every wire again in detail
-                           ``5_route.odb``                 Copy of the last pass
+                           ``5_6_eco.odb`` to              Four timing ECO passes on the routes, each
+                           ``5_9_eco.odb``                 routing every wire again in detail; the third
+                                                           also gives the trunk's SRAM clock pins a leaf
+                                                           net of their own
+                           ``5_10_eco.odb``                Last electrical misses, changed nets routed
+                           ``5_11_trunk.odb``              Trunk tapers widened, nets beside them routed
+                                                           afresh, cells beside a marker moved away
+                           ``5_route.odb``                 Copy of the trunk stage
 ``make final``             ``6_final.*``                   Final database, netlists, SDC, SPEF
 ``make gds``               ``6_final.gds``                 GDS with seal ring and metal fill
 ``make check-floorplan``                                   Floorplan and scan check on ``3_place.odb``

@@ -221,15 +221,63 @@ puts "trunk wires taken off: [llength $trunk]"
 # Route the changes in detail over the kept wires
 detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1
 
+# The gate pins that an antenna report finds over the rule, as inst/pin
+proc antenna_gate_pins {report} {
+    set pins {}
+    set pin ""
+    set source [open $report]
+    foreach line [split [read $source] "\n"] {
+        if {[regexp {^Net: } $line]} {
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line match name]} {
+            set pin [string map {\\ {}} $name]
+        } elseif {[string match "*(VIOLATED)*" $line] && $pin ne "" && $pin ni $pins} {
+            lappend pins $pin
+        }
+    }
+    close $source
+    return $pins
+}
+
 # Repair antennas on the new wires, and route afresh any net still over
-# the rule after the first round
+# the rule after the first round. From the third round on, each gate pin
+# still over the rule gets an sg13g2_buf_8 beside it instead of another
+# diode, so that the long wire ends on the buffer's input, whose gate area
+# (0.73 um2) is four times that of a small gate's: on a trial of the
+# fourth pass on run x's third with the SRAM clock split, the router
+# joined each new diode of u_core.u_band_store.stage[78] above the 250 um
+# of Metal2 that reach _39913_/B_N (gate area 0.18 um2), which stayed at a
+# ratio of 271 against 200 through four rounds of the fourth pass and two
+# of this one.
 set antenna_nets -1
+set antenna_buffers 0
 for {set round 1} {$round <= 4 && $antenna_nets != 0} {incr round} {
     array unset cell_before
     foreach inst [$block getInsts] {
         set cell_before([$inst getName]) [cell_key $inst]
     }
-    repair_antennas -iterations 5 -ratio_margin [expr {$round == 1 ? 20 : 50}]
+    if {$round >= 3} {
+        global_route -start_incremental
+        foreach name [antenna_gate_pins $reports/${output}_antenna.rpt] {
+            set pin [find_pin $name]
+            set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+            if {[$master isBlock] || [get_property $pin direction] ne "input"} {
+                error "antenna miss on $name, which is no gate pin of a standard cell"
+            }
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+            incr antenna_buffers
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] -load_pins $pin \
+                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name ${tag}_antbuf_$antenna_buffers -net_name ${tag}_antnet_$antenna_buffers
+            puts "antenna round $round: buffer before $name"
+        }
+    } else {
+        repair_antennas -iterations 5 -ratio_margin [expr {$round == 1 ? 20 : 50}]
+    }
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -261,6 +309,9 @@ for {set round 1} {$round <= 4 && $antenna_nets != 0} {incr round} {
             }
         }
         close $source
+    }
+    if {$round >= 3} {
+        global_route -end_incremental -congestion_report_file $reports/${output}_antenna_congestion.rpt
     }
     detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1
     set antenna_nets [check_antennas -report_file $reports/${output}_antenna.rpt]
