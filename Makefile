@@ -109,11 +109,12 @@ $(BUILD_DIR)/5_7_eco.odb: $(BUILD_DIR)/5_6_eco_slow.spef flow/eco_route.tcl flow
 	test -s $@
 
 # A third pass, which also gives the registers whose clock pin sees a slow
-# edge a clock buffer of their own, gives the SRAM clock pins on the trunk
-# a leaf net of their own, and buffers the slew and capacitance misses of
-# the extracted wires
+# edge a clock buffer of their own, buffers the slew and capacitance misses
+# of the extracted wires, and with SRAM_CLOCK_SPLIT=1 gives the SRAM clock
+# pins on the trunk a leaf net of their own
 $(BUILD_DIR)/5_8_eco.odb: $(BUILD_DIR)/5_7_eco_slow.spef flow/eco_route.tcl flow/clock_trunk.tcl flow/sram_clock.tcl
-	$(RUN) env ECO_INPUT=5_7_eco ECO_OUTPUT=5_8_eco ECO_BUFFER_SLEW=$(ECO_LATE_BUFFER_SLEW) ECO_SRAM_CLOCK_SPLIT=1 \
+	$(RUN) env ECO_INPUT=5_7_eco ECO_OUTPUT=5_8_eco ECO_BUFFER_SLEW=$(ECO_LATE_BUFFER_SLEW) \
+	    $(if $(filter 1,$(SRAM_CLOCK_SPLIT)),ECO_SRAM_CLOCK_SPLIT=1) \
 	    ECO_CLOCK_PIN_SLEW=$(ECO_CLOCK_PIN_SLEW) ECO_ELECTRICAL=$(ECO_ELECTRICAL_MARGIN) $(OPENROAD) flow/eco_route.tcl \
 	    > $(LOG_DIR)/5_8_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_8_eco.log; false)
 	test -s $@

@@ -24,7 +24,8 @@
 # other net within TRUNK_ZONE of it: then the next pass moves that cell
 # away with TRUNK_NUDGE sites of padding on each side, its nets routed
 # afresh too, and widens the tapers there again. A marker whose cells were
-# moved in an earlier pass gets a zone. The Makefile stops after
+# moved in an earlier pass, or every marker if TRUNK_NUDGE is 0, gets a
+# zone. The Makefile stops after
 # TRUNK_PASSES passes. flow/trunk_list.tcl writes the trunk's
 # names and the input's DEF, from which the wires' patches are read, since
 # the Python binding cannot read a patch from the database
@@ -508,7 +509,7 @@ if markers:
         if pass_number == 1:
             listing.write(f"# Zones around the router's markers (box in DBU, marker), {os.environ['TRUNK_ZONE']} um beyond each, and cells to move\n")
         for kind, sources, box in markers:
-            cells = nudge_cells(sources, box)
+            cells = nudge_cells(sources, box) if int(os.environ["TRUNK_NUDGE"]) > 0 else []
             if cells and not any(name in nudges for name in cells):
                 for name in cells:
                     listing.write(f"nudge {name} pass {pass_number}: {kind} {' '.join(sources)}\n")

@@ -37,6 +37,10 @@ rebuild                12        signoff    +0.135       0.000     +0.046    0  
 run_t                  12        signoff    +0.136       0.000     +0.052    0         98+70   1,024,880       signoff_t/summary.txt
 run_za                 12        signoff    +0.136       0.000     +0.052    0         20+14   1,024,886       signoff_za/summary.txt
 run_zc                 12        signoff    +0.136       0.000     +0.052    0         0       1,024,886       signoff_zc/summary.txt
+trial_s1               12        droute     0.000        0.000     -0.055    0         0       n/a             route.rst
+trial_s2               12        droute     0.000        0.000     -0.088    0         0       n/a             route.rst
+run_s3                 12        signoff    +0.175       0.000     +0.028    0         3+2     1,025,090       signoff_s3/summary.txt
+rebuild_s3             12        signoff    stopped      n/a       n/a       0         3       see rst         route.rst
 =====================  ========  =========  ===========  ========  ========  ========  ======  ==============  ====================
 
 The placed runs report WNS as 0.000 when no path fails; the worst slack of
@@ -65,3 +69,17 @@ afresh around the held trunk, and failed sign-off at the SRAM clock pins
 (its DRC column: 20 routing markers and 14 of the kit's deck). Run zc is
 the stage as committed, with the tapers at macro pins left narrow, signed
 off with ``--record``: the run of record.
+
+trial_s1 and trial_s2 gave the trunk's SRAM clock pins leaf nets of their
+own in the last ECO pass on run z's fourth; their figures are OpenROAD's
+timing on that pass's own extraction (func; hold at the fast corner).
+Neither was signed off for the hold miss; trial_s1 went on through the
+trunk stage only, to try its moves. Run s3 did it in the third pass
+on run x's second, with the trunk stage moving the cells beside its
+markers: no narrow trunk segment, but sign-off failed it on three Metal2
+notches within widened trunk nets (its DRC column: 3 routing markers and 2
+of the kit's deck), a failed attempt. rebuild_s3 is a clean clone of
+commit 680bd3d rebuilt through the second ECO pass and then made with the
+flow of run s3 from the third: its databases are run s3's byte for byte,
+and its sign-off was stopped after routing failed on the same three
+markers (its DRC column). Run zc stays the run of record.

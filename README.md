@@ -46,6 +46,20 @@ items passing, the record item among them (runs/signoff_rebuild,
 runs/route.rst). CI (`.ci/run` in a clean clone with an empty HOME) passed
 on commit 64244a3; the trunk stage is not part of CI's flow.
 
+A fifth attempt at the trunk width, run s3 (runs/signoff_s3,
+runs/route.rst), gave the SRAM clock pins on the trunk leaf nets of their
+own in the third ECO pass and let the trunk stage move the cells beside
+its markers. It left no narrow trunk segment, but sign-off failed it:
+routing found three Metal2 spacing markers and the kit's deck two of M2.b,
+all notches within two widened trunk nets (SIGNOFF FAIL, 27 items passing).
+Both steps stay in the flow, off by default (`SRAM_CLOCK_SPLIT = 0`,
+`TRUNK_NUDGE = 0` in flow/config.mk), which is run zc's flow: the last
+ECO pass of this commit, rerun on run z's fourth, made run zc's
+5_10_eco.odb again byte for byte; a rerun of the trunk stage had not
+finished at this commit. A clean clone of commit 680bd3d rebuilt the flow from
+synthesis through the second ECO pass, and its 5_7_eco.odb is run x's,
+the input of run s3 and of run z's later passes.
+
 Passed in run zc: lock, design, bench (17 of 17), coverage, mutants, size,
 structure, gate-level runs on the final netlist (BIST of all 13 macros with
 stuck cells included), equivalence, RTL against netlist, crossings,
@@ -63,22 +77,27 @@ Open, each a row of signoff/pending:
   (checks/routing_layers.py) stands in for it and passes: every signal and
   clock wire is on Metal1 to Metal5, and every port pin above Metal5 lies on
   a bond pad. Tried again with signoff 1.6d on runs v, w, x and z, once
-  more on run z in a later session, and it fails the same way on run zc;
+  more on run z in a later session, and it fails the same way on run zc,
+  tried again on run zc and on run s3 in a later session;
 - the project's trunk-width check: 25 of 2,740 core clock trunk segments
   are under twice the minimum width (run zc), all 0.2 um pin-access tapers
   that the detailed router draws within three tracks of a cell pin (its
   AUTO_TAPER_NDR_NETS setting, exposed in neither this OpenROAD build's Tcl
   commands nor its Python module). Stage 5_11_trunk widens the other 211
   and routes their neighbours afresh, but leaves narrow the tapers at the
-  trunk's SRAM clock pins (18 segments), whose next pins stand 0.21 um
-  away, and those where its first pass left router markers beside a
-  neighbour's pin access (7 segments on three gated-clock nets); widened
-  at the SRAM pins they broke sign-off's spacing rule in run za. Four
-  attempts have missed (runs/route.rst: the rule given back before each
-  route, the trunk routed afresh in run z with 236 narrow, run t's
-  full-width rewrite, and run zc's stage), so the item stays open with run
-  zc's figure. Closing it would need the cells beside those pins moved
-  apart by placement.
+  trunk's SRAM clock pins (18 segments), whose next pins stand 0.25 um
+  away (the README said 0.21 um before, which is the spacing rule), and
+  those where its first pass left router markers beside a neighbour's pin
+  access (7 segments on three gated-clock nets); widened at the SRAM pins
+  they broke sign-off's spacing rule in run za. Five attempts have missed
+  (runs/route.rst: the rule given back before each route, the trunk routed
+  afresh in run z with 236 narrow, run t's full-width rewrite, run zc's
+  stage, and run s3, whose SRAM clock pins left the trunk and whose trunk
+  had no narrow segment but three Metal2 notches), so the item stays open
+  with run zc's figure. What limits it now is that the trunk stage's
+  router does not see a notch within a held trunk net; a sixth attempt
+  would check the released trunk as sign-off does, from a database read
+  back from DEF, and keep the tapers near each notch narrow.
 
 | Target | Requirement | Measured in run zc |
 |---|---|---|
@@ -86,7 +105,7 @@ Open, each a row of signoff/pending:
 | Setup, slow corner | no negative slack | met, worst +0.136 ns in func, capture and mbist (run v: -0.049 ns); recovery met |
 | Hold | no negative slack | met, worst +0.052 ns at the fast corner |
 | Insertion delay | 3.5 ns pad to flop | passes: core_clk 2.946 ns at the slow corner, vid_clk and sys_clk under it (checks/insertion_delay.tcl) |
-| Core clock trunk | twice minimum width | 25 of 2,740 segments under twice the minimum width, all pin-access tapers at SRAM clock pins and three clock gates (open; run z: 236) |
+| Core clock trunk | twice minimum width | 25 of 2,740 segments under twice the minimum width, all pin-access tapers at SRAM clock pins and three clock gates (open; run z: 236; run s3: none, but three Metal2 notches failed sign-off) |
 | Routing | no DRC, signals on Metal1 to Metal5 | no open net, no rule marker; signal wires on Metal1 to Metal5 only (checks/routing_layers.py), ports on the bond pads on TopMetal2 |
 | Antennas | none | none |
 | DRC, LVS | kit deck with density; LVS clean | both pass |
