@@ -151,7 +151,7 @@ $(BUILD_DIR)/5_11_trunk.odb: $(BUILD_DIR)/5_10_eco.def flow/trunk_width.py
 	rm -f $(LOG_DIR)/5_11_trunk.log
 	for pass in $$(seq 1 $(TRUNK_PASSES)); do \
 	    $(RUN) env TRUNK_INPUT=5_10_eco TRUNK_OUTPUT=5_11_trunk TRUNK_PASS=$$pass TRUNK_HALO=$(TRUNK_HALO) \
-	        TRUNK_ZONE=$(TRUNK_ZONE) TRUNK_NUDGE=$(TRUNK_NUDGE) TRUNK_ITERATIONS=$(TRUNK_ITERATIONS) $(PYROAD) flow/trunk_width.py \
+	        TRUNK_ZONE=$(TRUNK_ZONE) TRUNK_NUDGE=$(TRUNK_NUDGE) TRUNK_NOTCH=$(TRUNK_NOTCH) TRUNK_ITERATIONS=$(TRUNK_ITERATIONS) $(PYROAD) flow/trunk_width.py \
 	        >> $(LOG_DIR)/5_11_trunk.log 2>&1 && break; \
 	    status=$$?; [ $$status -eq 3 ] || { tail -20 $(LOG_DIR)/5_11_trunk.log; exit $$status; }; \
 	done

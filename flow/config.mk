@@ -157,6 +157,9 @@ TRUNK_ZONE ?= 1.0
 # within widened trunk nets, which the stage's router did not see
 # (runs/route.rst)
 TRUNK_NUDGE ?= 0
+# 1 keeps narrow each taper that, widened, would leave a notch closer than
+# the spacing rule within its own net; off with TRUNK_NUDGE (runs/route.rst)
+TRUNK_NOTCH ?= 0
 TRUNK_PASSES ?= 4
 
 # Routing

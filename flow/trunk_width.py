@@ -3,7 +3,7 @@
 # Usage: openroad -python -exit flow/trunk_width.py, once for each pass
 # Environment: BUILD_DIR, REPORT_DIR, THREADS, TRUNK_INPUT and TRUNK_OUTPUT
 # (stage names), TRUNK_PASS (1, 2, ...), TRUNK_HALO and TRUNK_ZONE (um),
-# TRUNK_NUDGE (sites),
+# TRUNK_NUDGE (sites), TRUNK_NOTCH (0 or 1),
 # TRUNK_ITERATIONS, MIN_LAYER, MAX_LAYER, GRT_ADJUST_METAL2,
 # GRT_ADJUST_METAL3, FINAL_ADJUST_UPPER, FILL_CELLS.
 # Exit status 3: the pass left router markers and added their zones or the
@@ -298,6 +298,81 @@ if pass_number > 1:
 elif os.path.exists(zone_file):
     os.remove(zone_file)
 grown, kept = grown_segments(zones)
+
+
+def metal_rects(name):
+    """The widened net's metal shapes by layer: segments, patches and the
+    metal of its vias, in DBU."""
+    rects = {}
+    for shape in widened_shapes[name]:
+        if shape[0] == "wire":
+            rects.setdefault(shape[1], []).append(shape[2])
+        else:
+            via, x, y = shape[1], shape[2], shape[3]
+            for box in via.getBoxes():
+                layer = box.getTechLayer()
+                if layer is None or layer.getType() != "ROUTING":
+                    continue
+                rects.setdefault(layer.getName(), []).append(
+                    (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+    for layer, x1, y1, x2, y2 in patch_boxes[name]:
+        rects.setdefault(layer, []).append((x1, y1, x2, y2))
+    return rects
+
+
+def find_notches(grown):
+    """Zones around each grown segment that comes closer than the layer's
+    spacing to another shape of its own net without touching it, where no
+    third shape of the net fills the gap: a notch, which the router does
+    not judge within a held net. A parallel run over 1 um is held to the
+    wide-line spacing of 0.24 um."""
+    unit = block.getDbUnitsPerMicron()
+    wide = int(round(0.24 * unit))
+    found = []
+    by_net = {}
+    for name, layer, box in grown:
+        by_net.setdefault(name, []).append((layer, box))
+    for name, segments in by_net.items():
+        rects = metal_rects(name)
+        for layer, g in segments:
+            others = rects.get(layer, [])
+            spacing = db_tech.findLayer(layer).getSpacing()
+            for r in others:
+                dx = max(r[0] - g[2], g[0] - r[2])
+                dy = max(r[1] - g[3], g[1] - r[3])
+                if dx <= 0 and dy <= 0:
+                    continue
+                if dx > 0 and dy > 0:
+                    if dx * dx + dy * dy >= spacing * spacing:
+                        continue
+                else:
+                    gap = dx if dx > 0 else dy
+                    run = (min(g[3], r[3]) - max(g[1], r[1])) if dx > 0 else (min(g[2], r[2]) - max(g[0], r[0]))
+                    if gap >= (max(spacing, wide) if run > unit else spacing):
+                        continue
+                xlo, xhi = (min(g[2], r[2]), max(g[0], r[0])) if dx > 0 else (max(g[0], r[0]), min(g[2], r[2]))
+                ylo, yhi = (min(g[3], r[3]), max(g[1], r[1])) if dy > 0 else (max(g[1], r[1]), min(g[3], r[3]))
+                if any(o[0] <= xlo and o[2] >= xhi and o[1] <= ylo and o[3] >= yhi
+                       for o in others if o is not g and o is not r):
+                    continue
+                found.append((name, layer, (min(g[0], xlo) - zone, min(g[1], ylo) - zone,
+                                            max(g[2], xhi) + zone, max(g[3], yhi) + zone)))
+    return found
+
+
+# Keep the tapers at a notch narrow, and widen the rest again
+if int(os.environ["TRUNK_NOTCH"]) > 0:
+    for round_number in range(1, 4):
+        notches = find_notches(grown)
+        print(f"pass {pass_number}: {len(notches)} notches within widened trunk nets")
+        if not notches:
+            break
+        for name, layer, box in notches:
+            print(f"  notch on {name} {layer} near {box}")
+            zones.append(box)
+        grown, kept = grown_segments(zones)
+    else:
+        sys.exit(f"pass {pass_number}: notches left after three rounds")
 print(f"pass {pass_number}: {len(zones)} zones, {len(grown)} segments grown, {kept} tapers kept")
 write_grown(grown, kept, f"{reports}/{output}_grown.txt")
 
