@@ -321,7 +321,7 @@ def metal_rects(name):
 
 
 def find_notches(grown):
-    """Zones around each grown segment that comes closer than the layer's
+    """The grown segments that come closer than the layer's
     spacing to another shape of its own net without touching it, where no
     third shape of the net fills the gap: a notch, which the router does
     not judge within a held net. A parallel run over 1 um is held to the
@@ -355,8 +355,10 @@ def find_notches(grown):
                 if any(o[0] <= xlo and o[2] >= xhi and o[1] <= ylo and o[3] >= yhi
                        for o in others if o is not g and o is not r):
                     continue
-                found.append((name, layer, (min(g[0], xlo) - zone, min(g[1], ylo) - zone,
-                                            max(g[2], xhi) + zone, max(g[3], yhi) + zone)))
+                # The zone is the segment itself, so that only its own
+                # taper stays narrow
+                if (name, layer, g) not in found:
+                    found.append((name, layer, g))
     return found
 
 
