@@ -132,8 +132,8 @@ ECO_LATE_BUFFER_SLEW ?= 0.8
 # buffers a pin on the extracted wires
 ECO_ELECTRICAL_MARGIN ?= 0.1
 # 1 makes the third pass give the trunk's SRAM clock pins a leaf net of
-# their own (flow/sram_clock.tcl); off, see TRUNK_NUDGE
-SRAM_CLOCK_SPLIT ?= 0
+# their own (flow/sram_clock.tcl); 0 is the flow of run zc
+SRAM_CLOCK_SPLIT ?= 1
 # and the fourth pass from a wider one. It can instead list the misses on
 # slow-corner wires heavier than extracted by ECO_LAST_WIRE_MARGIN (run y
 # with 0.2 and a margin of 0.0: runs/route.rst); empty leaves that out.
@@ -151,15 +151,15 @@ TRUNK_HALO ?= 0.5
 TRUNK_ITERATIONS ?= 20
 TRUNK_ZONE ?= 1.0
 # Sites of padding on each side of a cell that a pass moves away from a
-# marker beside a widened taper; 0 keeps a zone at every marker instead.
-# Off, with SRAM_CLOCK_SPLIT: run s3 had both (2 sites) and no narrow trunk
-# segment, but sign-off's routing check found three Metal2 spacing markers
-# within widened trunk nets, which the stage's router did not see
-# (runs/route.rst)
-TRUNK_NUDGE ?= 0
+# marker beside a widened taper; 0 keeps a zone at every marker instead
+# (run zc's flow)
+TRUNK_NUDGE ?= 2
 # 1 keeps narrow each taper that, widened, would leave a notch closer than
-# the spacing rule within its own net; off with TRUNK_NUDGE (runs/route.rst)
-TRUNK_NOTCH ?= 0
+# the spacing rule within its own net. Without it, run s3 had no narrow
+# trunk segment, but sign-off's routing check found three Metal2 notches
+# within widened trunk nets, which the stage's router does not see; with
+# it, run s4 left 16 narrow and passed (runs/route.rst). 0 is run zc's flow.
+TRUNK_NOTCH ?= 1
 TRUNK_PASSES ?= 4
 
 # Routing

@@ -41,6 +41,7 @@ trial_s1               12        droute     0.000        0.000     -0.055    0  
 trial_s2               12        droute     0.000        0.000     -0.088    0         0       n/a             route.rst
 run_s3                 12        signoff    +0.175       0.000     +0.028    0         3+2     1,025,090       signoff_s3/summary.txt
 rebuild_s3             12        signoff    stopped      n/a       n/a       0         3       see rst         route.rst
+run_s4                 12        signoff    +0.175       0.000     +0.028    0         0       1,025,090       signoff_s4/summary.txt
 =====================  ========  =========  ===========  ========  ========  ========  ======  ==============  ====================
 
 The placed runs report WNS as 0.000 when no path fails; the worst slack of
@@ -68,7 +69,7 @@ widened them with stage 5_11_trunk, which routes the nets beside them
 afresh around the held trunk, and failed sign-off at the SRAM clock pins
 (its DRC column: 20 routing markers and 14 of the kit's deck). Run zc is
 the stage as committed, with the tapers at macro pins left narrow, signed
-off with ``--record``: the run of record.
+off with ``--record``: the run of record until run s4.
 
 trial_s1 and trial_s2 gave the trunk's SRAM clock pins leaf nets of their
 own in the last ECO pass on run z's fourth; their figures are OpenROAD's
@@ -82,4 +83,6 @@ of the kit's deck), a failed attempt. rebuild_s3 is a clean clone of
 commit 680bd3d rebuilt through the second ECO pass and then made with the
 flow of run s3 from the third: its databases are run s3's byte for byte,
 and its sign-off was stopped after routing failed on the same three
-markers (its DRC column). Run zc stays the run of record.
+markers (its DRC column). Run s4 is run s3's last pass through the trunk
+stage with the taper at each notch kept narrow, signed off twice (the
+second time with ``--record``): the run of record.
