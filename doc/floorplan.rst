@@ -255,8 +255,9 @@ Target                     Database                        Contents
                                                            also gives the trunk's SRAM clock pins a leaf
                                                            net of their own
                            ``5_10_eco.odb``                Last electrical misses, changed nets routed
-                           ``5_11_trunk.odb``              Trunk tapers widened, nets beside them routed
-                                                           afresh, cells beside a marker moved away
+                           ``5_11_trunk.odb``              Trunk tapers widened, notches within a trunk
+                                                           net filled, nets beside them routed afresh,
+                                                           cells beside a marker moved away
                            ``5_route.odb``                 Copy of the trunk stage
 ``make final``             ``6_final.*``                   Final database, netlists, SDC, SPEF
 ``make gds``               ``6_final.gds``                 GDS with seal ring and metal fill

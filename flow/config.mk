@@ -154,12 +154,15 @@ TRUNK_ZONE ?= 1.0
 # marker beside a widened taper; 0 keeps a zone at every marker instead
 # (run zc's flow)
 TRUNK_NUDGE ?= 2
-# 1 keeps narrow each taper that, widened, would leave a notch closer than
-# the spacing rule within its own net. Without it, run s3 had no narrow
-# trunk segment, but sign-off's routing check found three Metal2 notches
-# within widened trunk nets, which the stage's router does not see; with
-# it, run s4 left 16 narrow and passed (runs/route.rst). 0 is run zc's flow.
-TRUNK_NOTCH ?= 1
+# A widened taper can leave a notch closer than the spacing rule within its
+# own net, which the stage's router does not see: run s3, without a notch
+# setting, had no narrow trunk segment, but sign-off's routing check found
+# three Metal2 notches. 1 keeps each such taper narrow (run s4: 16 narrow
+# segments, passed); 2 fills the gap with a patch of the net's own metal and
+# keeps a taper narrow only where three rounds of patches leave a notch
+# (run s5: 9 patches, no narrow segment, passed; runs/route.rst). 0 is run
+# zc's flow.
+TRUNK_NOTCH ?= 2
 TRUNK_PASSES ?= 4
 
 # Routing

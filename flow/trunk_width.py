@@ -3,7 +3,7 @@
 # Usage: openroad -python -exit flow/trunk_width.py, once for each pass
 # Environment: BUILD_DIR, REPORT_DIR, THREADS, TRUNK_INPUT and TRUNK_OUTPUT
 # (stage names), TRUNK_PASS (1, 2, ...), TRUNK_HALO and TRUNK_ZONE (um),
-# TRUNK_NUDGE (sites), TRUNK_NOTCH (0 or 1),
+# TRUNK_NUDGE (sites), TRUNK_NOTCH (0, 1 or 2),
 # TRUNK_ITERATIONS, MIN_LAYER, MAX_LAYER, GRT_ADJUST_METAL2,
 # GRT_ADJUST_METAL3, FINAL_ADJUST_UPPER, FILL_CELLS.
 # Exit status 3: the pass left router markers and added their zones or the
@@ -25,7 +25,11 @@
 # away with TRUNK_NUDGE sites of padding on each side, its nets routed
 # afresh too, and widens the tapers there again. A marker whose cells were
 # moved in an earlier pass, or every marker if TRUNK_NUDGE is 0, gets a
-# zone. The Makefile stops after
+# zone. Before it routes, a pass can look for notches that the widened
+# tapers leave within their own nets (TRUNK_NOTCH): 1 keeps such a taper
+# narrow, 2 fills the gap with a patch of the net's own metal, as the
+# router's own patches are drawn, and keeps a taper narrow only where three
+# rounds of patches leave a notch. The Makefile stops after
 # TRUNK_PASSES passes. flow/trunk_list.tcl writes the trunk's
 # names and the input's DEF, from which the wires' patches are read, since
 # the Python binding cannot read a patch from the database
@@ -185,9 +189,10 @@ def near_zone(points, zones):
     return False
 
 
-def encode(net, steps, zones):
+def encode(net, steps, zones, fills=()):
     """Write the wire again with the rule on every path, but for the tapers
-    that come near one of the zones, which stay as the router drew them.
+    that come near one of the zones, which stay as the router drew them,
+    and add each fill (layer, box) as a patch on a path of its own.
     Returns the number of tapers kept."""
     encoder = odb.dbWireEncoder()
     encoder.begin(net.getWire())
@@ -223,6 +228,11 @@ def encode(net, steps, zones):
             encoder.addITerm(step[2])
         elif kind == "bterm":
             encoder.addBTerm(step[2])
+    wire_type = next(step[3] for step in steps if step[0] == "path")
+    for layer, box in fills:
+        encoder.newPath(db_tech.findLayer(layer), wire_type)
+        encoder.addPoint(box[0], box[1])
+        encoder.addRect(0, 0, box[2] - box[0], box[3] - box[1])
     encoder.end()
     return kept
 
@@ -245,6 +255,16 @@ def grown_segments(zones):
                 grown.append((name, new[1], new[2]))
         widened_shapes[name] = after
     return grown, kept
+
+
+def add_fills(fills):
+    """Write the wires of the nets with notch fills again, the fills added
+    as patches after the wire's paths."""
+    for net in trunk:
+        name = net.getName()
+        if fills.get(name):
+            encode(net, trunk_steps[name], zones, fills[name])
+            widened_shapes[name] = wire_shapes(net.getWire())
 
 
 def write_grown(grown, kept, path):
@@ -317,15 +337,18 @@ def metal_rects(name):
                     (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
     for layer, x1, y1, x2, y2 in patch_boxes[name]:
         rects.setdefault(layer, []).append((x1, y1, x2, y2))
+    for layer, box in fills.get(name, ()):
+        rects.setdefault(layer, []).append(box)
     return rects
 
 
 def find_notches(grown):
-    """The grown segments that come closer than the layer's
-    spacing to another shape of its own net without touching it, where no
-    third shape of the net fills the gap: a notch, which the router does
-    not judge within a held net. A parallel run over 1 um is held to the
-    wide-line spacing of 0.24 um."""
+    """The grown segments (and notch fills) that come closer than the
+    layer's spacing to another shape of its own net without touching it,
+    where no third shape of the net fills the gap: a notch, which the
+    router does not judge within a held net. A parallel run over 1 um is
+    held to the wide-line spacing of 0.24 um. Returns (net, layer, segment,
+    other shape)."""
     unit = block.getDbUnitsPerMicron()
     wide = int(round(0.24 * unit))
     found = []
@@ -355,28 +378,82 @@ def find_notches(grown):
                 if any(o[0] <= xlo and o[2] >= xhi and o[1] <= ylo and o[3] >= yhi
                        for o in others if o is not g and o is not r):
                     continue
-                # The zone is the segment itself, so that only its own
-                # taper stays narrow
-                if (name, layer, g) not in found:
-                    found.append((name, layer, g))
+                if (name, layer, g, r) not in found:
+                    found.append((name, layer, g, r))
     return found
 
 
-# Keep the tapers at a notch narrow, and widen the rest again
-if int(os.environ["TRUNK_NOTCH"]) > 0:
-    for round_number in range(1, 4):
-        notches = find_notches(grown)
+def fill_box(g, r, width):
+    """The patch that closes the gap between two shapes of a net: across a
+    facing gap, the gap over the shapes' common run, at least the layer's
+    minimum width long; across a corner, a box that overlaps each shape by
+    the minimum width both ways."""
+    dx = max(r[0] - g[2], g[0] - r[2])
+    dy = max(r[1] - g[3], g[1] - r[3])
+    left, right = (g, r) if g[0] <= r[0] else (r, g)
+    low, high = (g, r) if g[1] <= r[1] else (r, g)
+    if dx > 0 and dy > 0:
+        return (left[2] - width, low[3] - width, right[0] + width, high[1] + width)
+    if dx > 0:
+        x1, x2 = left[2], right[0]
+        y1, y2 = max(g[1], r[1]), min(g[3], r[3])
+        if y2 - y1 < width:
+            middle = (y1 + y2) // 2
+            y1, y2 = middle - width // 2, middle - width // 2 + width
+        return (x1, y1, x2, y2)
+    y1, y2 = low[3], high[1]
+    x1, x2 = max(g[0], r[0]), min(g[2], r[2])
+    if x2 - x1 < width:
+        middle = (x1 + x2) // 2
+        x1, x2 = middle - width // 2, middle - width // 2 + width
+    return (x1, y1, x2, y2)
+
+
+# Fill the notches (TRUNK_NOTCH 2) for up to three rounds, each fill
+# judged too in the next; then keep the tapers at a notch left narrow,
+# without fills, and widen the rest again
+notch_mode = int(os.environ["TRUNK_NOTCH"])
+fills = {}
+
+
+def fill_segments():
+    return [(name, layer, box) for name, boxes in fills.items() for layer, box in boxes]
+
+
+if notch_mode > 0:
+    fill_rounds = 3 if notch_mode == 2 else 0
+    for round_number in range(1, fill_rounds + 4):
+        notches = find_notches(grown + fill_segments())
         print(f"pass {pass_number}: {len(notches)} notches within widened trunk nets")
         if not notches:
             break
-        for name, layer, box in notches:
-            print(f"  notch on {name} {layer} near {box}")
-            zones.append(box)
+        if round_number <= fill_rounds:
+            for name, layer, g, r in notches:
+                box = fill_box(g, r, db_tech.findLayer(layer).getMinWidth())
+                print(f"  notch on {name} {layer} between {g} and {r}: fill {box}")
+                if (layer, box) not in fills.setdefault(name, []):
+                    fills[name].append((layer, box))
+            add_fills(fills)
+            continue
+        if fills:
+            print(f"pass {pass_number}: notches left after {fill_rounds} rounds of fills; fills dropped")
+            fills = {}
+        # The zone is the segment itself, so that only its own taper
+        # stays narrow
+        for name, layer, g, r in notches:
+            if g not in zones:
+                print(f"  notch on {name} {layer} near {g}")
+                zones.append(g)
         grown, kept = grown_segments(zones)
     else:
-        sys.exit(f"pass {pass_number}: notches left after three rounds")
-print(f"pass {pass_number}: {len(zones)} zones, {len(grown)} segments grown, {kept} tapers kept")
+        sys.exit(f"pass {pass_number}: notches left after {fill_rounds + 3} rounds")
+fill_count = len(fill_segments())
+print(f"pass {pass_number}: {len(zones)} zones, {len(grown)} segments grown, {kept} tapers kept, {fill_count} notch fills")
 write_grown(grown, kept, f"{reports}/{output}_grown.txt")
+with open(f"{reports}/{output}_grown.txt", "a") as listing:
+    listing.write(f"# Notch fills, patches of the trunk net's own metal: fill, net, layer, box in DBU; {fill_count} fills\n")
+    for name, layer, box in fill_segments():
+        listing.write(f"fill {name} {layer} {box[0]} {box[1]} {box[2]} {box[3]}\n")
 
 # Other nets with a wire or via on a grown segment's layer within the halo
 TILE = 20000
@@ -414,7 +491,7 @@ def neighbours_of(grown):
     return found
 
 
-neighbours = neighbours_of(grown)
+neighbours = neighbours_of(grown + fill_segments())
 print(f"{len(neighbours)} nets within {halo_um} um of a grown segment")
 with open(f"{reports}/{output}_neighbours.txt", "w") as listing:
     listing.write(f"# Nets routed afresh around the widened trunk (within {halo_um} um of a grown segment)\n")
@@ -450,6 +527,8 @@ def hold():
                 odb.dbSBox.create(special, shape[1], shape[2], shape[3], "NONE")
         for layer, x1, y1, x2, y2 in patch_boxes[name]:
             odb.dbSBox.create(special, db_tech.findLayer(layer), x1, y1, x2, y2, "NONE")
+        for layer, box in fills.get(name, ()):
+            odb.dbSBox.create(special, db_tech.findLayer(layer), box[0], box[1], box[2], box[3], "NONE")
         held[name] = (wire, special)
 
 
