@@ -42,6 +42,7 @@ trial_s2               12        droute     0.000        0.000     -0.088    0  
 run_s3                 12        signoff    +0.175       0.000     +0.028    0         3+2     1,025,090       signoff_s3/summary.txt
 rebuild_s3             12        signoff    stopped      n/a       n/a       0         3       see rst         route.rst
 run_s4                 12        signoff    +0.175       0.000     +0.028    0         0       1,025,090       signoff_s4/summary.txt
+run_s5                 12        signoff    +0.175       0.000     +0.028    0         0       1,025,090       signoff_s5/summary.txt
 =====================  ========  =========  ===========  ========  ========  ========  ======  ==============  ====================
 
 The placed runs report WNS as 0.000 when no path fails; the worst slack of
@@ -85,4 +86,6 @@ flow of run s3 from the third: its databases are run s3's byte for byte,
 and its sign-off was stopped after routing failed on the same three
 markers (its DRC column). Run s4 is run s3's last pass through the trunk
 stage with the taper at each notch kept narrow, signed off twice (the
-second time with ``--record``): the run of record.
+second time with ``--record``): the run of record until run s5. Run s5 is
+the same pass through the trunk stage with each notch filled with the
+net's own metal, signed off twice likewise: the run of record.

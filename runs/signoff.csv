@@ -8,11 +8,11 @@ venc_chip,core_area_um2,5.42182e+06
 venc_chip,die_area_um2,9.56071e+06
 venc_chip,excepted_endpoints,17248
 venc_chip,exceptions,27
-venc_chip,hold_slack_ns,0.027901
+venc_chip,hold_slack_ns,0.027896
 venc_chip,max_delays_ns,8
 venc_chip,period_ns,8.6957
-venc_chip,power_mw,75.0378
+venc_chip,power_mw,75.038
 venc_chip,setup_slack_ns,0.17538
 venc_chip,synth_cells,35198
 venc_chip,timed_endpoints,97958
-venc_chip,wire_length_um,3.83593e+06
+venc_chip,wire_length_um,3.83595e+06

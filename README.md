@@ -8,9 +8,9 @@ blocks on an 8-bit bus at 37.125 MHz. The chip, `venc_chip`, is one flat level
 in IHP SG13G2: an 80-pad ring, 13 SRAM macros and about 33,000 logic cells,
 with the core clock at 115 MHz at the slow corner.
 
-![Final venc_chip](runs/signoff_s4/6_final.png)
+![Final venc_chip](runs/signoff_s5/6_final.png)
 
-The picture is the final database of run s4, drawn by flow/image.py from
+The picture is the final database of run s5, drawn by flow/image.py from
 its 6_final.def (cells only, wires not drawn): band store
 in the south-west, two columns of five macros with a 200 um gap between
 them, coefficient buffers on the north edge, output FIFO on the east edge.
@@ -21,104 +21,96 @@ not show at this scale.
 ## Status
 
 The design is **not signed off**. The whole `signoff run` of record is run
-s4 (RTL of c3354bc; records in runs/signoff_s4 and runs/route.rst): the
+s5 (RTL of c3354bc; records in runs/signoff_s5 and runs/route.rst): the
 floorplan with a 200 um gap between the band store's columns and 90 um
 channels, routing, four timing ECO passes on the routes, each routing every
 wire again in detail (the third also gives the SRAM clock pins that hang on
 the core clock trunk a leaf net of their own), a fifth pass that mends the
 last electrical misses and routes only the nets that it changes and the
-clock trunk, stage 5_11_trunk, which widens the trunk's pin-access tapers
-where that leaves no notch and routes the nets beside them afresh around
-the held trunk, the final database, GDS with seal ring and fill, and
-sign-off in all four modes at the three corners. Its verdict is SIGNOFF
-OPEN: 28 items pass, none fails, and one is open on the pending list
-(signoff/pending), a fault of the command. One of the project's own
-checks, the trunk width, fails on 16 segments and is listed there too. RTL
-freeze is declared at commit c3354bc: later RTL changes need a reason from
-a report, a review or a failing test.
+clock trunk, stage 5_11_trunk, which widens the trunk's pin-access tapers,
+fills with the net's own metal each notch that a widened taper leaves
+within its net, and routes the nets beside them afresh around the held
+trunk, the final database, GDS with seal ring and fill, and sign-off in all
+four modes at the three corners. Its verdict is SIGNOFF OPEN: 29 items
+pass, none fails, and one is open on the pending list (signoff/pending), a
+fault of the command. Every one of the project's own checks in
+`make signoff` passes, the core clock trunk's width included. RTL freeze
+is declared at commit c3354bc: later RTL changes need a reason from a
+report, a review or a failing test.
 
-How run s4 was made, and how far it was rebuilt: a clean clone of commit
+How run s5 was made, and how far it was rebuilt: a clean clone of commit
 680bd3d ran `make signoff` (8 threads) from synthesis through the second
 ECO pass, whose 5_7_eco.odb is run x's byte for byte; run s3 took run x's
 5_7_eco.odb through the flow of commit c3fad31 with the SRAM clock split
 on (7 threads, build folder set up by hand), and the same clone, moved to
 that flow, made the same 5_8_eco to 6_final databases byte for byte at 8
 threads; run s4 is run s3's 5_10_eco.odb through the trunk stage of commit
-5229077 with `SRAM_CLOCK_SPLIT = 1`, `TRUNK_NUDGE = 2` and
-`TRUNK_NOTCH = 1` (7 threads), the defaults from the commit that records
-it. A single clean `make signoff` of that commit from synthesis has not
-been run. The flow with the three settings at 0 is run zc's: on run z's
-fourth pass it made run zc's 5_10_eco.odb and 5_11_trunk.odb again byte
-for byte. CI (`.ci/run` in a clean clone with an empty HOME) passed on
-commit 231d8aa, whose flow up to placement is this commit's; the trunk
-stage is not part of CI's flow.
+5229077, and run s5 is the same database through the trunk stage of commit
+829c8d8 with `SRAM_CLOCK_SPLIT = 1`, `TRUNK_NUDGE = 2` and
+`TRUNK_NOTCH = 2` (7 threads), the defaults from that commit on. A single
+clean `make signoff` of that commit from synthesis has not been run. The
+flow with the three settings at 0 is run zc's: on run z's fourth pass it
+made run zc's 5_10_eco.odb and 5_11_trunk.odb again byte for byte. CI
+(`.ci/run` in a clean clone with an empty HOME) passed on commit 231d8aa,
+whose flow up to placement is this commit's; the trunk stage is not part
+of CI's flow.
 
-Passed in run s4: lock, design, bench (17 of 17), coverage, mutants, size,
+Passed in run s5: lock, design, bench (17 of 17), coverage, mutants, size,
 structure, gate-level runs on the final netlist (BIST of all 13 macros with
 stuck cells included), equivalence, RTL against netlist, crossings,
 placement, macros, grid, power (75.04 mW), IR drop (0.64% on the worse
 rail), corners, SDC checks, constraints, exceptions, antennas, parasitics,
 DRC with the density rules, LVS, the goal on segment cycles, setup and hold
 in every mode (setup +0.175 ns at the slow corner, hold +0.028 ns at the
-fast corner), clock slew, and slew, capacitance and fanout at every
-corner. A first sign-off run of the same build failed only the record item,
-which compared its figures with run zc's in runs/signoff.csv
-(excepted_endpoints 17,248 against 17,250); the second, the run of record,
-with `--record`, wrote runs/signoff.csv from run s4.
+fast corner), clock slew, slew, capacitance and fanout at every corner,
+and the record item against run s4's figures in the first of its two
+sign-off runs; the second, the run of record, with `--record`, wrote
+runs/signoff.csv from run s5.
 
-Open, each a row of signoff/pending:
+Open, the one row of signoff/pending:
 
 - routing, top_layer (tool): sign-off counts the ports, which are the bond
   pads on TopMetal2, as nets above Metal5; `make check-routing`
   (checks/routing_layers.py) stands in for it and passes: every signal and
   clock wire is on Metal1 to Metal5, and every port pin above Metal5 lies on
-  a bond pad. Tried with signoff 1.6d on runs v, w, x, z and zc, and again
-  on runs zc, s3 and s4 in a later session: it fails the same way;
-- the project's trunk-width check: 16 of 2,519 core clock trunk segments
-  are under twice the minimum width (run s4), all 0.2 um pin-access tapers
-  that the detailed router draws within three tracks of a cell pin (its
-  AUTO_TAPER_NDR_NETS setting, exposed in neither this OpenROAD build's Tcl
-  commands nor its Python module), at five places on five trunk nets where
-  the widened taper would leave a notch within its own net. Six attempts
-  have missed (runs/route.rst): the rule given back before each route, the
-  trunk routed afresh in run z (236 narrow), run t's full-width rewrite,
-  run zc's stage (25: 18 at SRAM clock pins, whose next pins stand
-  0.25 um away, not 0.21 um as this README said before), run s3 (the SRAM
-  clock pins off the trunk and the cells beside markers moved: none
-  narrow, but three Metal2 notches failed sign-off), and run s4 (those
-  notches kept narrow: 16). What limits it is the room at those five
-  places; closing it would need the trunk's wires there drawn again, not
-  only widened.
+  a bond pad. Tried with signoff 1.6d on runs v, w, x, z and zc, again on
+  runs zc, s3 and s4 in a later session, and on runs s4 and s5 in the
+  session after: it fails the same way.
 
-| Target | Requirement | Measured in run s4 |
+| Target | Requirement | Measured in run s5 |
 |---|---|---|
 | Logic cells | about 33,000, NUM_CAND 12 to 20 | 33,581 at NUM_CAND 12 (+1.8%), the smallest legal size |
 | Setup, slow corner | no negative slack | met, worst +0.175 ns (run zc: +0.136 ns; run v: -0.049 ns); recovery met |
 | Hold | no negative slack | met, worst +0.028 ns at the fast corner (run zc: +0.052 ns) |
 | Insertion delay | 3.5 ns pad to flop | passes: core_clk 2.876 ns at the slow corner, vid_clk and sys_clk under it (checks/insertion_delay.tcl) |
-| Core clock trunk | twice minimum width | 16 of 2,519 segments under twice the minimum width, pin-access tapers kept narrow where widening leaves a notch (open; run z: 236; run zc: 25; run s3: none, but three Metal2 notches failed sign-off) |
+| Core clock trunk | twice minimum width | passes: 0 of 2,519 segments under twice the minimum width at every corner, 9 notch patches not judged (run s4: 16 narrow; run zc: 25; run z: 236) |
 | Routing | no DRC, signals on Metal1 to Metal5 | no open net, no rule marker; signal wires on Metal1 to Metal5 only (checks/routing_layers.py), ports on the bond pads on TopMetal2 |
 | Antennas | none | none |
 | DRC, LVS | kit deck with density; LVS clean | both pass |
 | Electrical, clock slew | limits of the libraries | pass at every corner in every mode (run x: 4 capacitance misses at the slow corner); clock slew passes |
 | IR drop | 1.6% per rail | passes: worst rail 0.64% (signoff ir) |
 | Current density | under 60% of DC limits at 1.25 x power | passes, worst 65.9% of the derated limit on Metal1 of VSS (checks/current_density.py; run zc: 65.2%) |
-| Utilization | 53%, square core | 53.90% in run s4's final database (checks/floorplan), core 2,328.48 um square, die 3,092.04 um |
-| Scan | five chains, shift exactly | all five chains (2,276, 2,276, 2,276, 471 and 885 flops) shift exactly on run s4's final netlist (`make check-scan`) |
+| Utilization | 53%, square core | 53.90% in run s5's final database (checks/floorplan), core 2,328.48 um square, die 3,092.04 um |
+| Scan | five chains, shift exactly | all five chains (2,276, 2,276, 2,276, 471 and 885 flops) shift exactly on run s5's final netlist (`make check-scan`) |
 | Reset | control outputs known after reset | passes on the final netlist |
 
-What changed since run zc (runs/route.rst): the third ECO pass gives each
-trunk net that reaches an SRAM clock pin a twin of its buffer on the same
-input, which drives the SRAM clock pins alone (flow/sram_clock.tcl), so
-that 14 SRAM clock pins leave the trunk, and the fourth pass repairs hold
-on the twins' extracted wires; the last pass puts an sg13g2_buf_8 before a
-gate that two rounds of diodes left over the antenna rule (one net); the
-trunk stage moves a cell off the trunk beside a router marker instead of
-keeping the taper narrow, and keeps narrow each taper whose widening would
-leave a notch within its own net. The narrow trunk segments fell from 25
-to 16. Setup rose from +0.136 to +0.175 ns, hold fell from +0.052 to
-+0.028 ns, core_clk insertion from 2.946 to 2.876 ns; power rose by
-0.17 mW and cell area by 204 um2.
+What changed since run s4 (runs/route.rst): the trunk stage fills each
+notch that a widened taper leaves within its own net with a patch of the
+net's metal (9 patches at five places), where run s4 kept those 16 tapers
+narrow. Sign-off's figures are run s4's to their printed digits, but for
+the wire length (3,835,945 um against 3,835,930 um) of the nets routed
+afresh beside the patches.
+
+Since run zc: the third ECO pass gives each trunk net that reaches an SRAM
+clock pin a twin of its buffer on the same input, which drives the SRAM
+clock pins alone (flow/sram_clock.tcl), so that 14 SRAM clock pins leave
+the trunk, and the fourth pass repairs hold on the twins' extracted wires;
+the last pass puts an sg13g2_buf_8 before a gate that two rounds of diodes
+left over the antenna rule (one net); the trunk stage moves a cell off the
+trunk beside a router marker instead of keeping the taper narrow. Setup
+rose from +0.136 to +0.175 ns, hold fell from +0.052 to +0.028 ns, core_clk
+insertion from 2.946 to 2.876 ns; power rose by 0.17 mW and cell area by
+204 um2.
 
 ## Running it
 
