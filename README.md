@@ -101,6 +101,12 @@ narrow. Sign-off's figures are run s4's to their printed digits, but for
 the wire length (3,835,945 um against 3,835,930 um) of the nets routed
 afresh beside the patches.
 
+A weakness of the trunk-width check (checks/insertion_delay.tcl): it
+judges the width of every wire segment and counts the patches without
+judging them, 1,340 in run s5, the router's own and the 9 notch patches.
+A patch only adds metal beside segments that are judged, so it narrows
+none, but a trunk drawn of patches alone would pass the check.
+
 Since run zc: the third ECO pass gives each trunk net that reaches an SRAM
 clock pin a twin of its buffer on the same input, which drives the SRAM
 clock pins alone (flow/sram_clock.tcl), so that 14 SRAM clock pins leave
