@@ -51,9 +51,9 @@ threads; run s4 is run s3's 5_10_eco.odb through the trunk stage of commit
 clean `make signoff` of that commit from synthesis has not been run. The
 flow with the three settings at 0 is run zc's: on run z's fourth pass it
 made run zc's 5_10_eco.odb and 5_11_trunk.odb again byte for byte. CI
-(`.ci/run` in a clean clone with an empty HOME) passed on commit 231d8aa,
-whose flow up to placement is this commit's; the trunk stage is not part
-of CI's flow.
+(`.ci/run` in a clean clone with an empty HOME, 6 threads) passed on
+commit d4da23c in about 10 minutes; the trunk stage is not part of CI's
+flow.
 
 Passed in run s5: lock, design, bench (17 of 17), coverage, mutants, size,
 structure, gate-level runs on the final netlist (BIST of all 13 macros with
