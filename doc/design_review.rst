@@ -6,8 +6,8 @@ it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each row below is one fault found that way, with its failing case,
 the change to the plan, and the test or run that covers it. A second set of
-cases (S1 to S3) came later from a reading of the plan alone. Rows marked
-"planned" name a test or run that does not exist yet.
+cases (S1 to S3) came later from a reading of the plan alone. Every row
+names a test or run that exists; none is only planned.
 
 =====  ========  ==============================================  ==============================================  ===================================================
 Row    Severity  Failing case                                    Fix                                             Covered by
@@ -32,9 +32,9 @@ R3     major     The video FIFO carried no line or field         Line and field 
                                                                  field.
 R4     major     BIST of port B of the output FIFO at core_clk   BIST clock pins on the functional clock nets,   Bench run bist (all 13 macros through the ring, then
                  had no timing arc, only A_BIST_EN was raised,   port B tested by a sys_clk sequencer, both      refused outside core reset, then function resumes);
-                 and BIST could start mid-traffic.               BIST_EN high, start only in core reset with     mbist timing mode. Planned: BIST on the final
-                                                                 the formatter idle, MEN low around BIST_EN      netlist with a stuck bit injected.
-                                                                 edges, end into a core reset.
+                 and BIST could start mid-traffic.               BIST_EN high, start only in core reset with     mbist timing mode; sign-off's gate-level run of
+                                                                 the formatter idle, MEN low around BIST_EN      bench bist on the final netlist, stuck cells in
+                                                                 edges, end into a core reset.                   three macros (run s5).
 R5     major     A ring write just before a field start loaded   Staging registers load within four cycles of    Bench run config (writes around a field start, a
                  a mix of two configurations, about once in      the synchronized update toggle and acknowledge  second write before the acknowledge is rejected,
                  ten hours of nonstop use.                       it; cfg_busy until then; working registers      core reset mid-field then the held configuration).
