@@ -43,6 +43,7 @@ run_s3                 12        signoff    +0.175       0.000     +0.028    0  
 rebuild_s3             12        signoff    stopped      n/a       n/a       0         3       see rst         route.rst
 run_s4                 12        signoff    +0.175       0.000     +0.028    0         0       1,025,090       signoff_s4/summary.txt
 run_s5                 12        signoff    +0.175       0.000     +0.028    0         0       1,025,090       signoff_s5/summary.txt
+rebuild_s5             12        signoff    +0.175       0.000     +0.028    0         0       1,025,090       signoff_rebuild_s5/summary.txt
 =====================  ========  =========  ===========  ========  ========  ========  ======  ==============  ====================
 
 The placed runs report WNS as 0.000 when no path fails; the worst slack of
@@ -88,4 +89,6 @@ markers (its DRC column). Run s4 is run s3's last pass through the trunk
 stage with the taper at each notch kept narrow, signed off twice (the
 second time with ``--record``): the run of record until run s5. Run s5 is
 the same pass through the trunk stage with each notch filled with the
-net's own metal, signed off twice likewise: the run of record.
+net's own metal, signed off twice likewise: the run of record. rebuild_s5
+is ``make signoff`` in a clean clone (commit 6f32837 through the fifth ECO
+pass, then d4da23c), which made run s5's databases and GDS byte for byte.

@@ -38,17 +38,22 @@ fault of the command. Every one of the project's own checks in
 is declared at commit c3354bc: later RTL changes need a reason from a
 report, a review or a failing test.
 
-How run s5 was made, and how far it was rebuilt: a clean clone of commit
-680bd3d ran `make signoff` (8 threads) from synthesis through the second
-ECO pass, whose 5_7_eco.odb is run x's byte for byte; run s3 took run x's
+How run s5 was made, and how it was rebuilt: run s3 took run x's
 5_7_eco.odb through the flow of commit c3fad31 with the SRAM clock split
-on (7 threads, build folder set up by hand), and the same clone, moved to
-that flow, made the same 5_8_eco to 6_final databases byte for byte at 8
-threads; run s4 is run s3's 5_10_eco.odb through the trunk stage of commit
-5229077, and run s5 is the same database through the trunk stage of commit
-829c8d8 with `SRAM_CLOCK_SPLIT = 1`, `TRUNK_NUDGE = 2` and
-`TRUNK_NOTCH = 2` (7 threads), the defaults from that commit on. A single
-clean `make signoff` of that commit from synthesis has not been run. The
+on (7 threads, build folder set up by hand); run s4 is run s3's
+5_10_eco.odb through the trunk stage of commit 5229077, and run s5 is the
+same database through the trunk stage of commit 829c8d8 with
+`SRAM_CLOCK_SPLIT = 1`, `TRUNK_NUDGE = 2` and `TRUNK_NOTCH = 2`
+(7 threads), the defaults from that commit on. Run rebuild_s5 then made it
+again from committed files alone: `make signoff` (8 threads) in a clean
+clone of commit 6f32837 from synthesis through the fifth ECO pass, then,
+with the clone moved to commit d4da23c (whose flow differs only in the
+trunk stage and its default), from the trunk stage on. Its 5_7_eco.odb is
+run x's, its 5_8_eco to 5_10_eco.odb run s3's, and its 5_11_trunk.odb,
+6_final.odb, 6_final.def and 6_final.gds run s5's, byte for byte; its
+sign-off (SIGNOFF OPEN, 29 items passing, the same open item) gave every
+figure of run s5 but the simulation's run time, and every project check in
+`make signoff` passed (runs/signoff_rebuild_s5). The
 flow with the three settings at 0 is run zc's: on run z's fourth pass it
 made run zc's 5_10_eco.odb and 5_11_trunk.odb again byte for byte. CI
 (`.ci/run` in a clean clone with an empty HOME, 6 threads) passed on
