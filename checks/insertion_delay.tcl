@@ -219,8 +219,35 @@ if {[llength $ruleless] > 0} {
     say "  note: [llength $ruleless] trunk nets have no non-default rule: [lrange $ruleless 0 9]"
 }
 
+# Join two wire points, or a point and a pin, into one part
+proc join_parts {a b} {
+    global part
+    foreach key [list $a $b] {
+        if {![info exists part($key)]} {
+            set part($key) $key
+        }
+    }
+    set a [find_part $a]
+    set b [find_part $b]
+    if {$a ne $b} {
+        set part($a) $b
+    }
+}
+
+proc find_part {key} {
+    global part
+    while {$part($key) ne $key} {
+        set part($key) $part($part($key))
+        set key $part($key)
+    }
+    return $key
+}
+
 # Check every routed wire of the trunk
+# The width of a patch is not judged, so the pins of each net must also be
+# joined by the judged segments, the vias and the pins' own shapes alone.
 set unit [$block getDbUnitsPerMicron]
+set split {}
 set unrouted {}
 set narrow 0
 set segments 0
@@ -231,6 +258,8 @@ foreach net $trunk {
         lappend unrouted [$net getName]
         continue
     }
+    array unset part
+    set edges {}
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
     set layer ""
@@ -250,7 +279,12 @@ foreach net $trunk {
         } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
             set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
             set bottom [$via getBottomLayer]
-            set layer [expr {[$layer getName] eq [$bottom getName] ? [$via getTopLayer] : $bottom}]
+            set far [expr {[$layer getName] eq [$bottom getName] ? [$via getTopLayer] : $bottom}]
+            if {$previous eq ""} {
+                fail "[$net getName]: a via with no point before it"
+            }
+            join_parts "$previous [$layer getName]" "$previous [$far getName]"
+            set layer $far
 
             # Take the width on the via's far layer from the path's rule,
             # which the wire records only once, at the start of the path
@@ -262,8 +296,11 @@ foreach net $trunk {
                 }
             }
         } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-            set point [$decoder getPoint]
+            set point [lrange [$decoder getPoint] 0 1]
+            join_parts "$point [$layer getName]" "$point [$layer getName]"
             if {$previous ne "" && $point ne $previous} {
+                join_parts "$previous [$layer getName]" "$point [$layer getName]"
+                lappend edges [list [$layer getName] {*}$previous {*}$point]
                 incr segments
                 if {$width < 2 * [$layer getMinWidth]} {
                     incr narrow
@@ -280,14 +317,66 @@ foreach net $trunk {
             incr patches
         }
     }
+
+    # Join the points that lie on a segment of their layer
+    foreach key [array names part] {
+        lassign $key x y name
+        foreach edge $edges {
+            lassign $edge edge_layer x1 y1 x2 y2
+            if {$edge_layer eq $name && $x >= min($x1, $x2) && $x <= max($x1, $x2)
+                    && $y >= min($y1, $y2) && $y <= max($y1, $y2)} {
+                join_parts $key "$x1 $y1 $edge_layer"
+            }
+        }
+    }
+
+    # Join each pin to the points and segments on its shapes
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set pin [$iterm getName]
+        lappend pins $pin
+        join_parts $pin $pin
+        foreach shape [$iterm getGeometries] {
+            lassign $shape pin_layer box
+            set name [$pin_layer getName]
+            foreach key [array names part] {
+                lassign $key x y point_layer
+                if {$point_layer eq $name && $x >= [$box xMin] && $x <= [$box xMax]
+                        && $y >= [$box yMin] && $y <= [$box yMax]} {
+                    join_parts $pin $key
+                }
+            }
+            foreach edge $edges {
+                lassign $edge edge_layer x1 y1 x2 y2
+                if {$edge_layer eq $name && max($x1, $x2) >= [$box xMin] && min($x1, $x2) <= [$box xMax]
+                        && max($y1, $y2) >= [$box yMin] && min($y1, $y2) <= [$box yMax]} {
+                    join_parts $pin "$x1 $y1 $edge_layer"
+                }
+            }
+        }
+    }
+    if {[llength $pins] < 2 || [$net getBTermCount] > 0} {
+        fail "[$net getName]: [llength $pins] cell pins and [$net getBTermCount] ports, not a trunk net"
+    }
+    set parts [lsort -unique [lmap pin $pins {find_part $pin}]]
+    if {[llength $parts] > 1} {
+        lappend split [$net getName]
+        if {[llength $split] <= 20} {
+            say "  split: [$net getName], [llength $pins] pins in [llength $parts] parts without the patches"
+        }
+    }
 }
 say "  $segments wire segments, $narrow under twice the minimum width, $patches patches not judged"
+say "  [llength $trunk] nets, [llength $split] whose pins the segments and vias do not join"
 if {[llength $unrouted] > 0} {
     say "  [llength $unrouted] trunk nets have no routed wire, first [lindex $unrouted 0]"
     lappend failures "[llength $unrouted] core clock trunk nets not routed"
 }
 if {$narrow > 0} {
     lappend failures "$narrow core clock trunk segments under twice the minimum width"
+}
+if {[llength $split] > 0} {
+    lappend failures "[llength $split] core clock trunk nets whose pins the segments and vias do not join"
 }
 if {[llength $trunk] == 0} {
     lappend failures "no core clock trunk found from pad_core_clk"

@@ -79,8 +79,11 @@ Open, the one row of signoff/pending:
   (checks/routing_layers.py) stands in for it and passes: every signal and
   clock wire is on Metal1 to Metal5, and every port pin above Metal5 lies on
   a bond pad. Tried with signoff 1.6d on runs v, w, x, z and zc, again on
-  runs zc, s3 and s4 in a later session, and on runs s4 and s5 in the
-  session after: it fails the same way.
+  runs zc, s3 and s4 in a later session, on runs s4 and s5 in the session
+  after, and on run s5 in the next: it fails the same way. Sign-off's own
+  help for the routing item says that ports count too, so the item judges
+  the bond pads as it is written, and no chip with a pad ring on TopMetal2
+  can pass it.
 
 | Target | Requirement | Measured in run s5 |
 |---|---|---|
@@ -88,7 +91,7 @@ Open, the one row of signoff/pending:
 | Setup, slow corner | no negative slack | met, worst +0.175 ns (run zc: +0.136 ns; run v: -0.049 ns); recovery met |
 | Hold | no negative slack | met, worst +0.028 ns at the fast corner (run zc: +0.052 ns) |
 | Insertion delay | 3.5 ns pad to flop | passes: core_clk 2.876 ns at the slow corner, vid_clk and sys_clk under it (checks/insertion_delay.tcl) |
-| Core clock trunk | twice minimum width | passes: 0 of 2,519 segments under twice the minimum width at every corner, 9 notch patches not judged (run s4: 16 narrow; run zc: 25; run z: 236) |
+| Core clock trunk | twice minimum width | passes: 0 of 2,519 segments under twice the minimum width at every corner, the pins of all 193 trunk nets joined without patches, 9 notch patches not judged (run s4: 16 narrow; run zc: 25; run z: 236) |
 | Routing | no DRC, signals on Metal1 to Metal5 | no open net, no rule marker; signal wires on Metal1 to Metal5 only (checks/routing_layers.py), ports on the bond pads on TopMetal2 |
 | Antennas | none | none |
 | DRC, LVS | kit deck with density; LVS clean | both pass |
@@ -106,11 +109,16 @@ narrow. Sign-off's figures are run s4's to their printed digits, but for
 the wire length (3,835,945 um against 3,835,930 um) of the nets routed
 afresh beside the patches.
 
-A weakness of the trunk-width check (checks/insertion_delay.tcl): it
-judges the width of every wire segment and counts the patches without
-judging them, 1,340 in run s5, the router's own and the 9 notch patches.
-A patch only adds metal beside segments that are judged, so it narrows
-none, but a trunk drawn of patches alone would pass the check.
+The trunk-width check (checks/insertion_delay.tcl) judges the width of
+every wire segment and counts the patches without judging them, 1,340 in
+run s5, the router's own and the 9 notch patches. It also requires that
+the pins of each trunk net be joined by the judged segments and vias
+alone, so that a trunk drawn partly of patches fails. That part was added
+after run s5's `make signoff`, and `make check-insertion` was run again on
+run s5's final database: it passes at all three corners, with none of the
+193 trunk nets split (runs/signoff_s5/trunk_joined.txt). It failed on a
+copy with one Metal5 trunk segment drawn as a narrow patch. A patch beside
+a judged segment narrows nothing and is not measured.
 
 Since run zc: the third ECO pass gives each trunk net that reaches an SRAM
 clock pin a twin of its buffer on the same input, which drives the SRAM
