@@ -93,7 +93,7 @@ Open, the one row of signoff/pending:
 | Insertion delay | 3.5 ns pad to flop | passes: core_clk 2.876 ns at the slow corner, vid_clk and sys_clk under it (checks/insertion_delay.tcl) |
 | Core clock trunk | twice minimum width | passes: 0 of 2,519 segments under twice the minimum width at every corner, the pins of all 193 trunk nets joined without patches, 9 notch patches not judged (run s4: 16 narrow; run zc: 25; run z: 236) |
 | Routing | no DRC, signals on Metal1 to Metal5 | no open net, no rule marker; signal wires on Metal1 to Metal5 only (checks/routing_layers.py), ports on the bond pads on TopMetal2 |
-| Antennas | none | none |
+| Antennas | none | none in sign-off and the kit's deck; a stricter deck finds one SRAM gate at 214.3 against 200 (see below) |
 | DRC, LVS | kit deck with density; LVS clean | both pass |
 | Electrical, clock slew | limits of the libraries | pass at every corner in every mode (run x: 4 capacitance misses at the slow corner); clock slew passes |
 | IR drop | 1.6% per rail | passes: worst rail 0.64% (signoff ir) |
@@ -119,6 +119,17 @@ run s5's final database: it passes at all three corners, with none of the
 193 trunk nets split (runs/signoff_s5/trunk_joined.txt). It failed on a
 copy with one Metal5 trunk segment drawn as a narrow patch. A patch beside
 a judged segment narrows nothing and is not measured.
+
+A stricter copy of the kit's antenna deck, which counts a diode only
+where it joins the gate at the layer being judged or below, was run on run
+s5's GDS (runs/signoff_s5/antenna_strict.txt). It finds one gate, inside
+the SRAM u_core.u_coef_buf.cb1.u_sram under its A_MEN pin, at a cumulative
+ratio of 214.3 against 200 from Metal2 up. Its net runs from a hold buffer
+that the hold repair added after the macro diodes were placed, and it
+reaches the pin from Metal3, so no diode joins it on Metal2; most of the
+Metal2 area is the macro's own. Sign-off's notes on closing for this kit
+let a ratio up to 220 in that deck stand, so the net is left as it is and
+listed here.
 
 Since run zc: the third ECO pass gives each trunk net that reaches an SRAM
 clock pin a twin of its buffer on the same input, which drives the SRAM
