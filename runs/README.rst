@@ -44,6 +44,7 @@ rebuild_s3             12        signoff    stopped      n/a       n/a       0  
 run_s4                 12        signoff    +0.175       0.000     +0.028    0         0       1,025,090       signoff_s4/summary.txt
 run_s5                 12        signoff    +0.175       0.000     +0.028    0         0       1,025,090       signoff_s5/summary.txt
 rebuild_s5             12        signoff    +0.175       0.000     +0.028    0         0       1,025,090       signoff_rebuild_s5/summary.txt
+rebuild2_s5            12        signoff    +0.175       0.000     +0.028    0         0       1,025,090       signoff_rebuild2_s5/summary.txt
 =====================  ========  =========  ===========  ========  ========  ========  ======  ==============  ====================
 
 The placed runs report WNS as 0.000 when no path fails; the worst slack of
@@ -92,3 +93,5 @@ the same pass through the trunk stage with each notch filled with the
 net's own metal, signed off twice likewise: the run of record. rebuild_s5
 is ``make signoff`` in a clean clone (commit 6f32837 through the fifth ECO
 pass, then d4da23c), which made run s5's databases and GDS byte for byte.
+rebuild2_s5 is ``make signoff`` in a clean clone of commit 3ab68d2 in one
+make, from synthesis to sign-off, which made them byte for byte again.

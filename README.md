@@ -55,10 +55,16 @@ sign-off (SIGNOFF OPEN, 29 items passing, the same open item) gave every
 figure of run s5 but the simulation's run time, and every project check in
 `make signoff` passed (runs/signoff_rebuild_s5). The
 flow with the three settings at 0 is run zc's: on run z's fourth pass it
-made run zc's 5_10_eco.odb and 5_11_trunk.odb again byte for byte. CI
-(`.ci/run` in a clean clone with an empty HOME, 6 threads) passed on
-commit d4da23c in about 10 minutes; the trunk stage is not part of CI's
-flow.
+made run zc's 5_10_eco.odb and 5_11_trunk.odb again byte for byte. Run
+rebuild2_s5 was a single `make signoff` (8 threads) in a clean clone of
+commit 3ab68d2, from synthesis to sign-off in about 3 h 40 min: its
+databases, DEF, GDS and netlist are run s5's byte for byte, its sign-off
+gave SIGNOFF OPEN with the same 29 items passing and every figure of run
+s5 but the simulation's run time, and every project check in
+`make signoff` passed, the trunk check's joining test included
+(runs/signoff_rebuild2_s5). CI (`.ci/run` in a clean clone with an empty
+HOME, 6 threads) passed on commit a71dd45 in about 14 minutes, beside
+that rebuild; the trunk stage is not part of CI's flow.
 
 Passed in run s5: lock, design, bench (17 of 17), coverage, mutants, size,
 structure, gate-level runs on the final netlist (BIST of all 13 macros with
