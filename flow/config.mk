@@ -142,6 +142,14 @@ ECO_LAST_WIRE_MARGIN ?=
 # The last pass lists the electrical misses on slow-corner wires this much
 # heavier than extracted, since only the nets that it changes are routed again
 ECO_SPOT_MARGIN ?= 0.05
+# The last pass's diodes for macro inputs left without one (flow/eco_spot.tcl):
+# 0 adds none (run s5's flow), 1 adds a new diode beside each such signal
+# pin (run s6), 2 moves back to the pin's net the diode placed beside it
+# before routing, where a buffer now stands between them, and adds a new one
+# only for the rest (run s7), 3 does what 2 does and gives each macro clock
+# input a diode beside it where its net has none within CLOCK_DIODE_UM
+MACRO_DIODES ?= 0
+CLOCK_DIODE_UM ?= 30
 # The trunk stage routes afresh every net with a wire this close (um) to a
 # widened pin-access taper: Metal2's widest spacing rule (M2.e) is 0.24 um,
 # and a taper grows by 0.1 um on each side

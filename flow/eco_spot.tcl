@@ -169,6 +169,157 @@ foreach name $loads {
     puts "buffer before $name"
 }
 puts "electrical misses: [llength $drivers] drivers, [llength $loads] loads, $spot buffers added"
+
+# A diode beside each macro input. flow/groute.tcl puts one beside every
+# macro input on a signal net, but a buffer that a later pass puts in front
+# of the pin leaves that diode on the buffer's input net (163 of 3,688
+# macro inputs in run s5's final database), and it passes over clock nets.
+# A stricter copy of the kit's antenna deck marks one gate in run s5's GDS,
+# at a ratio of 214.3 against 200 on Metal2, behind A_CLK of
+# u_core.u_coef_buf.cb1.u_sram: its net, eco5_8_sramclknet_2, runs 170 um
+# of Metal2 up to the pin and meets its driver and its diodes, all far off,
+# only through Metal3 (runs/route.rst).
+# ECO_MACRO_DIODES=1 gives each signal pin left without a diode a new one,
+# placed as in flow/groute.tcl (run s6). ECO_MACRO_DIODES=2 first moves
+# back to the pin's net the diode that flow/groute.tcl placed beside it,
+# where the pin is driven by a buffer whose input net holds a diode nearer
+# to this pin than to any other macro input of that net, and gives a new
+# diode only to the rest (run s7). Neither touches a clock net, and in
+# both runs the deck marked the same gate. ECO_MACRO_DIODES=3 does what 2
+# does, and also gives a new diode beside its pin to each macro clock
+# input off the core clock trunk whose net has no diode within
+# ECO_CLOCK_DIODE_UM of the pin. Nets whose pins change are routed again
+# with the others.
+set macro_diodes 0
+set macro_diodes_moved 0
+set diode_mode [expr {[info exists ::env(ECO_MACRO_DIODES)] ? $::env(ECO_MACRO_DIODES) : 0}]
+if {$diode_mode ni {0 1 2 3}} {
+    error "ECO_MACRO_DIODES is $diode_mode, not 0, 1, 2 or 3"
+}
+proc iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc net_diodes {net} {
+    set diodes {}
+    foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] getName] eq $::env(DIODE_CELL)} {
+            lappend diodes $other
+        }
+    }
+    return $diodes
+}
+# The diode on the input net of the buffer that drives this pin's net, if
+# it lies nearer to this pin than to the input net's own macro inputs
+proc upstream_diode {net pin_xy} {
+    set driver ""
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+        }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock]} {
+        return ""
+    }
+    set inputs {}
+    foreach other [$driver getITerms] {
+        if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+            lappend inputs $other
+        }
+    }
+    if {[llength $inputs] != 1} {
+        return ""
+    }
+    set upstream [[lindex $inputs 0] getNet]
+    set best ""
+    foreach diode [net_diodes $upstream] {
+        set xy [iterm_centre $diode]
+        set near [distance $xy $pin_xy]
+        set nearest 1
+        foreach other [$upstream getITerms] {
+            if {[[[$other getInst] getMaster] isBlock] && [$other isInputSignal]
+                && [distance $xy [iterm_centre $other]] <= $near} {
+                set nearest 0
+            }
+        }
+        if {$nearest && ($best eq "" || $near < [lindex $best 1])} {
+            set best [list $diode $near]
+        }
+    }
+    return [lindex $best 0]
+}
+if {$diode_mode != 0} {
+    set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+    set dbu [$block getDbUnitsPerMicron]
+    set halo [expr {int(($::env(MACRO_HALO_UM) + 1.0) * $dbu)}]
+    set trunk_names {}
+    if {$diode_mode == 3} {
+        set clock_range [expr {$::env(ECO_CLOCK_DIODE_UM) * $dbu}]
+        foreach net [core_clock_trunk] {
+            lappend trunk_names [$net getName]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal]} {
+                continue
+            }
+            set name "[$inst getName]/[[$iterm getMTerm] getName]"
+            set pin_xy [iterm_centre $iterm]
+            if {[$net getSigType] eq "CLOCK" && $diode_mode == 3} {
+                if {[lsearch -exact $trunk_names [$net getName]] >= 0} {
+                    puts "macro clock pin $name is on the trunk net [$net getName]: no diode added"
+                    continue
+                }
+                set near 0
+                foreach diode [net_diodes $net] {
+                    if {[distance [iterm_centre $diode] $pin_xy] <= $clock_range} {
+                        set near 1
+                    }
+                }
+                if {$near} {
+                    continue
+                }
+            } elseif {[$net getSigType] ne "SIGNAL" || [llength [net_diodes $net]] > 0} {
+                continue
+            }
+            if {$diode_mode >= 2 && [$net getSigType] eq "SIGNAL"} {
+                set diode [upstream_diode $net $pin_xy]
+                if {$diode ne ""} {
+                    $diode disconnect
+                    $diode connect $net
+                    incr macro_diodes_moved
+                    puts "macro diode [[$diode getInst] getName] moved to $name on [$net getName],\
+                        [expr {[distance [iterm_centre $diode] $pin_xy] / double($dbu)}] um from the pin"
+                    continue
+                }
+            }
+            set x [lindex $pin_xy 0]
+            if {[lindex $pin_xy 1] > $middle} {
+                set y [expr {[$box yMax] + $halo}]
+            } else {
+                set y [expr {[$box yMin] - $halo - 4 * $dbu}]
+            }
+            set diode [odb::dbInst_create $block $diode_master ${tag}_macro_diode_$macro_diodes]
+            incr macro_diodes
+            [$diode findITerm $::env(DIODE_PIN)] connect $net
+            $diode setLocation [expr {int($x)}] [expr {int($y)}]
+            $diode setPlacementStatus PLACED
+            puts "macro diode beside $name on [$net getName]"
+        }
+    }
+    global_connect
+}
+puts "macro inputs given a diode: $macro_diodes new, $macro_diodes_moved moved from a buffer's input net"
 report_timing_state $reports/${output}_repaired.txt
 
 # Legalize only the cells that are new or resized

@@ -45,6 +45,8 @@ run_s4                 12        signoff    +0.175       0.000     +0.028    0  
 run_s5                 12        signoff    +0.175       0.000     +0.028    0         0       1,025,090       signoff_s5/summary.txt
 rebuild_s5             12        signoff    +0.175       0.000     +0.028    0         0       1,025,090       signoff_rebuild_s5/summary.txt
 rebuild2_s5            12        signoff    +0.175       0.000     +0.028    0         0       1,025,090       signoff_rebuild2_s5/summary.txt
+run_s6                 12        signoff    +0.186       0.000     +0.034    0         0       1,025,971       signoff_s6/summary.txt
+run_s7                 12        signoff    +0.168       0.000     +0.034    0         0       1,025,353       signoff_s7/summary.txt
 =====================  ========  =========  ===========  ========  ========  ========  ======  ==============  ====================
 
 The placed runs report WNS as 0.000 when no path fails; the worst slack of
@@ -95,3 +97,10 @@ is ``make signoff`` in a clean clone (commit 6f32837 through the fifth ECO
 pass, then d4da23c), which made run s5's databases and GDS byte for byte.
 rebuild2_s5 is ``make signoff`` in a clean clone of commit 3ab68d2 in one
 make, from synthesis to sign-off, which made them byte for byte again.
+Runs s6 and s7 are rebuild2_s5's 5_9_eco.odb through the last ECO pass
+with diodes given to macro signal inputs that ECO buffers had left
+without one (``MACRO_DIODES`` 1 and 2), then the trunk stage and
+``make signoff``: both SIGNOFF OPEN with 29 items passing and every
+project check passing, both failed attempts at the stricter antenna
+deck's one marker, which sits on an SRAM clock net (route.rst). Run s5
+stays the run of record.

@@ -86,7 +86,7 @@ Open, the one row of signoff/pending:
   clock wire is on Metal1 to Metal5, and every port pin above Metal5 lies on
   a bond pad. Tried with signoff 1.6d on runs v, w, x, z and zc, again on
   runs zc, s3 and s4 in a later session, on runs s4 and s5 in the session
-  after, and on run s5 in the next: it fails the same way. Sign-off's own
+  after, and on run s5 in each of the next two: it fails the same way. Sign-off's own
   help for the routing item says that ports count too, so the item judges
   the bond pads as it is written, and no chip with a pad ring on TopMetal2
   can pass it.
@@ -128,14 +128,17 @@ a judged segment narrows nothing and is not measured.
 
 A stricter copy of the kit's antenna deck, which counts a diode only
 where it joins the gate at the layer being judged or below, was run on run
-s5's GDS (runs/signoff_s5/antenna_strict.txt). It finds one gate, inside
-the SRAM u_core.u_coef_buf.cb1.u_sram under its A_MEN pin, at a cumulative
-ratio of 214.3 against 200 from Metal2 up. Its net runs from a hold buffer
-that the hold repair added after the macro diodes were placed, and it
-reaches the pin from Metal3, so no diode joins it on Metal2; most of the
-Metal2 area is the macro's own. Sign-off's notes on closing for this kit
-let a ratio up to 220 in that deck stand, so the net is left as it is and
-listed here.
+s5's GDS (runs/signoff_s5/antenna_strict.txt). It finds one gate inside
+the SRAM u_core.u_coef_buf.cb1.u_sram at a cumulative ratio of 214.3
+against 200 from Metal2 up. The gate is behind the macro's A_CLK pin: its
+net, the SRAM clock leaf eco5_8_sramclknet_2, runs 170 um of Metal2 up to
+the pin (42.9 um2 against 0.2 um2 of gate), and its driver and diodes join
+it only through Metal3 (traced by runs/tools/gate_trace.py). The record
+first named the A_MEN pin's net, from the gate's position alone; that was
+wrong, and two runs built on it, s6 and s7, which give diodes to the
+signal pins that ECO buffers had left without one, left the marker as it
+was (runs/route.rst). Sign-off's notes on closing for this kit let a ratio
+up to 220 in that deck stand.
 
 Since run zc: the third ECO pass gives each trunk net that reaches an SRAM
 clock pin a twin of its buffer on the same input, which drives the SRAM
