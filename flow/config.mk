@@ -147,7 +147,9 @@ ECO_SPOT_MARGIN ?= 0.05
 # pin (run s6), 2 moves back to the pin's net the diode placed beside it
 # before routing, where a buffer now stands between them, and adds a new one
 # only for the rest (run s7), 3 does what 2 does and gives each macro clock
-# input a diode beside it where its net has none within CLOCK_DIODE_UM
+# input a diode beside it where its net has none within CLOCK_DIODE_UM (run
+# s8). Runs s6 to s8 were failed attempts (runs/route.rst), so the default
+# stays 0.
 MACRO_DIODES ?= 0
 CLOCK_DIODE_UM ?= 30
 # The trunk stage routes afresh every net with a wire this close (um) to a

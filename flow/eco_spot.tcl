@@ -188,8 +188,10 @@ puts "electrical misses: [llength $drivers] drivers, [llength $loads] loads, $sp
 # both runs the deck marked the same gate. ECO_MACRO_DIODES=3 does what 2
 # does, and also gives a new diode beside its pin to each macro clock
 # input off the core clock trunk whose net has no diode within
-# ECO_CLOCK_DIODE_UM of the pin. Nets whose pins change are routed again
-# with the others.
+# ECO_CLOCK_DIODE_UM of the pin (run s8: the marker at cb1 went, but the
+# clock leaves routed again put a new one on bs_a3's clock pins, at 219.1,
+# and missed hold at bs_b3's address pins by 0.129 ns at the fast corner;
+# runs/route.rst). Nets whose pins change are routed again with the others.
 set macro_diodes 0
 set macro_diodes_moved 0
 set diode_mode [expr {[info exists ::env(ECO_MACRO_DIODES)] ? $::env(ECO_MACRO_DIODES) : 0}]

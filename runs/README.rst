@@ -47,6 +47,7 @@ rebuild_s5             12        signoff    +0.175       0.000     +0.028    0  
 rebuild2_s5            12        signoff    +0.175       0.000     +0.028    0         0       1,025,090       signoff_rebuild2_s5/summary.txt
 run_s6                 12        signoff    +0.186       0.000     +0.034    0         0       1,025,971       signoff_s6/summary.txt
 run_s7                 12        signoff    +0.168       0.000     +0.034    0         0       1,025,353       signoff_s7/summary.txt
+run_s8                 12        signoff    +0.084       0.000     -0.129    0         0       1,025,497       signoff_s8/summary.txt
 =====================  ========  =========  ===========  ========  ========  ========  ======  ==============  ====================
 
 The placed runs report WNS as 0.000 when no path fails; the worst slack of
@@ -102,5 +103,8 @@ with diodes given to macro signal inputs that ECO buffers had left
 without one (``MACRO_DIODES`` 1 and 2), then the trunk stage and
 ``make signoff``: both SIGNOFF OPEN with 29 items passing and every
 project check passing, both failed attempts at the stricter antenna
-deck's one marker, which sits on an SRAM clock net (route.rst). Run s5
-stays the run of record.
+deck's one marker, which sits on an SRAM clock net (route.rst). Run s8
+(``MACRO_DIODES = 3``) also gave the macro clock pins diodes: that marker
+went, another came on bs_a3's clock pins, and sign-off failed on hold at
+the fast and typical corners (SIGNOFF FAIL; hold in the row is at the fast
+corner), a failed attempt too. Run s5 stays the run of record.

@@ -137,8 +137,21 @@ it only through Metal3 (traced by runs/tools/gate_trace.py). The record
 first named the A_MEN pin's net, from the gate's position alone; that was
 wrong, and two runs built on it, s6 and s7, which give diodes to the
 signal pins that ECO buffers had left without one, left the marker as it
-was (runs/route.rst). Sign-off's notes on closing for this kit let a ratio
-up to 220 in that deck stand.
+was. A third, run s8, also gave the macro clock pins a diode beside them
+in the last ECO pass: the marker at cb1 went, but the clock leaves that
+the pass routed again put a new one on two gates behind bs_a3's clock
+pins (219.1 on Metal3), and sign-off failed on hold (-0.129 ns at the
+fast corner at bs_b3's address pins, whose clock net the pass had made
+heavier). All three are listed as failed attempts in runs/route.rst, and
+the flow's setting for them, `MACRO_DIODES`, stays 0, run s5's flow (with
+it at 0, the last pass of commit d665400, 7 threads, made run s5's
+5_10_eco.odb again byte for byte; later commits change only its comments).
+Sign-off's notes on closing for this kit let a ratio up to 220 in that
+deck stand, and run s5's 214.3 is left as it is. What limits it is that
+the SRAM LEF gives its pins no antenna gate area, so the flow's own
+antenna repair does not see the gates behind macro pins; a run-time copy
+of that LEF with antenna areas on its pins, repaired from the first
+global route on, has not been tried.
 
 Since run zc: the third ECO pass gives each trunk net that reaches an SRAM
 clock pin a twin of its buffer on the same input, which drives the SRAM
