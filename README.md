@@ -64,7 +64,9 @@ s5 but the simulation's run time, and every project check in
 `make signoff` passed, the trunk check's joining test included
 (runs/signoff_rebuild2_s5). CI (`.ci/run` in a clean clone with an empty
 HOME, 6 threads) passed on commit a71dd45 in about 14 minutes, beside
-that rebuild; the trunk stage is not part of CI's flow.
+that rebuild, and again (8 threads) on commit 52b66c6 in about 10
+minutes; neither the last ECO pass nor the trunk stage is part of CI's
+flow.
 
 Passed in run s5: lock, design, bench (17 of 17), coverage, mutants, size,
 structure, gate-level runs on the final netlist (BIST of all 13 macros with
