@@ -151,9 +151,14 @@ it at 0, the last pass of commit d665400, 7 threads, made run s5's
 Sign-off's notes on closing for this kit let a ratio up to 220 in that
 deck stand, and run s5's 214.3 is left as it is. What limits it is that
 the SRAM LEF gives its pins no antenna gate area, so the flow's own
-antenna repair does not see the gates behind macro pins; a run-time copy
-of that LEF with antenna areas on its pins, repaired from the first
-global route on, has not been tried.
+antenna repair does not see the gates behind macro pins. A probe that
+gives every SRAM input an antenna model at run time (0.2 um2 of gate as
+traced, and 8 um2 of the macro's own Metal2, a guess) reads that net at
+192.9 on Metal2 in OpenROAD's check_antennas, within the repair margin
+that the flow uses, and finds no violation (runs/tools/antenna_probe.tcl,
+runs/signoff_s5/antenna_probe.txt). Repairing with such models from the
+first global route on, which needs every routing stage run again, has not
+been tried.
 
 Since run zc: the third ECO pass gives each trunk net that reaches an SRAM
 clock pin a twin of its buffer on the same input, which drives the SRAM
