@@ -136,8 +136,8 @@ $(BUILD_DIR)/5_9_eco.odb: $(BUILD_DIR)/5_8_eco_slow.spef flow/eco_route.tcl flow
 # A last pass that mends the remaining electrical misses on the fourth
 # pass's own wires, with MACRO_DIODES set (flow/config.mk) gives macro inputs left without
 # a diode one beside its pin, and routes only the nets that it changes
-$(BUILD_DIR)/5_10_eco.odb: $(BUILD_DIR)/5_9_eco_slow.spef flow/eco_spot.tcl flow/clock_trunk.tcl
-	$(RUN) env ECO_INPUT=5_9_eco ECO_OUTPUT=5_10_eco ECO_SPOT_MARGIN=$(ECO_SPOT_MARGIN) ECO_MACRO_DIODES=$(MACRO_DIODES) ECO_CLOCK_DIODE_UM=$(CLOCK_DIODE_UM) $(OPENROAD) flow/eco_spot.tcl \
+$(BUILD_DIR)/5_10_eco.odb: $(BUILD_DIR)/5_9_eco_slow.spef flow/eco_spot.tcl flow/clock_trunk.tcl flow/macro_antenna.tcl
+	$(RUN) env ECO_INPUT=5_9_eco ECO_OUTPUT=5_10_eco ECO_SPOT_MARGIN=$(ECO_SPOT_MARGIN) ECO_MACRO_DIODES=$(MACRO_DIODES) ECO_CLOCK_DIODE_UM=$(CLOCK_DIODE_UM) ECO_MACRO_CAR_MARGIN=$(MACRO_CAR_MARGIN) $(OPENROAD) flow/eco_spot.tcl \
 	    > $(LOG_DIR)/5_10_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_10_eco.log; false)
 	test -s $@
 

@@ -191,12 +191,18 @@ puts "electrical misses: [llength $drivers] drivers, [llength $loads] loads, $sp
 # ECO_CLOCK_DIODE_UM of the pin (run s8: the marker at cb1 went, but the
 # clock leaves routed again put a new one on bs_a3's clock pins, at 219.1,
 # and missed hold at bs_b3's address pins by 0.129 ns at the fast corner;
-# runs/route.rst). Nets whose pins change are routed again with the others.
+# runs/route.rst). ECO_MACRO_DIODES=4 judges each SRAM input by the
+# cumulative ratio that OpenROAD leaves out (flow/macro_antenna.tcl): the
+# routed ratio plus the pin's own from the LEF. Each pin that comes within
+# ECO_MACRO_CAR_MARGIN of the limit on the fourth pass's wires gets a new
+# diode beside it, and the antenna rounds below judge those pins again on
+# the new wires. Nets whose pins change are routed again with the others.
+source flow/macro_antenna.tcl
 set macro_diodes 0
 set macro_diodes_moved 0
 set diode_mode [expr {[info exists ::env(ECO_MACRO_DIODES)] ? $::env(ECO_MACRO_DIODES) : 0}]
-if {$diode_mode ni {0 1 2 3}} {
-    error "ECO_MACRO_DIODES is $diode_mode, not 0, 1, 2 or 3"
+if {$diode_mode ni {0 1 2 3 4}} {
+    error "ECO_MACRO_DIODES is $diode_mode, not 0, 1, 2, 3 or 4"
 }
 proc iterm_centre {iterm} {
     set box [$iterm getBBox]
@@ -253,7 +259,47 @@ proc upstream_diode {net pin_xy} {
     }
     return [lindex $best 0]
 }
-if {$diode_mode != 0} {
+if {$diode_mode == 4} {
+    set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+    set dbu [$block getDbUnitsPerMicron]
+    set halo [expr {int(($::env(MACRO_HALO_UM) + 1.0) * $dbu)}]
+    set trunk_names {}
+    foreach net [core_clock_trunk] {
+        lappend trunk_names [$net getName]
+    }
+    set given {}
+    foreach miss [macro_antenna_misses $block $::env(ECO_MACRO_CAR_MARGIN) $reports/${output}_macro_antenna_before.txt] {
+        lassign $miss net_name name layer total limit
+        if {$name in $given} {
+            continue
+        }
+        lappend given $name
+        if {$net_name in $trunk_names} {
+            puts "macro pin $name is on the trunk net $net_name: no diode added"
+            continue
+        }
+        set slash [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        set net [$iterm getNet]
+        set box [$inst getBBox]
+        set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+        set pin_xy [iterm_centre $iterm]
+        set x [lindex $pin_xy 0]
+        if {[lindex $pin_xy 1] > $middle} {
+            set y [expr {[$box yMax] + $halo}]
+        } else {
+            set y [expr {[$box yMin] - $halo - 4 * $dbu}]
+        }
+        set diode [odb::dbInst_create $block $diode_master ${tag}_macro_diode_$macro_diodes]
+        incr macro_diodes
+        [$diode findITerm $::env(DIODE_PIN)] connect $net
+        $diode setLocation [expr {int($x)}] [expr {int($y)}]
+        $diode setPlacementStatus PLACED
+        puts "macro diode beside $name on $net_name ([format %.2f $total] on $layer against $limit)"
+    }
+    global_connect
+} elseif {$diode_mode != 0} {
     set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
     set dbu [$block getDbUnitsPerMicron]
     set halo [expr {int(($::env(MACRO_HALO_UM) + 1.0) * $dbu)}]
@@ -404,6 +450,7 @@ proc antenna_gate_pins {report} {
 # of this one.
 set antenna_nets -1
 set antenna_buffers 0
+set macro_over {}
 for {set round 1} {$round <= 4 && $antenna_nets != 0} {incr round} {
     array unset cell_before
     foreach inst [$block getInsts] {
@@ -462,6 +509,13 @@ for {set round 1} {$round <= 4 && $antenna_nets != 0} {incr round} {
             }
         }
         close $source
+        foreach miss $macro_over {
+            set net [$block findNet [lindex $miss 0]]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                puts "antenna round $round: [lindex $miss 0] routed afresh for [lindex $miss 1]"
+            }
+        }
     }
     if {$round >= 3} {
         global_route -end_incremental -congestion_report_file $reports/${output}_antenna_congestion.rpt
@@ -469,6 +523,11 @@ for {set round 1} {$round <= 4 && $antenna_nets != 0} {incr round} {
     detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1
     set antenna_nets [check_antennas -report_file $reports/${output}_antenna.rpt]
     puts "antenna round $round: $antenna_nets nets over the rule"
+    if {$diode_mode == 4} {
+        set macro_over [macro_antenna_misses $block 0.0 $reports/${output}_macro_antenna.txt]
+        puts "antenna round $round: [llength $macro_over] SRAM pins over the rule with their own ratio"
+        incr antenna_nets [llength $macro_over]
+    }
 }
 
 # List the kept nets whose wire the router changed

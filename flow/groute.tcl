@@ -5,11 +5,14 @@ load_design $build/4_cts.odb
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 
-# Protect macro gates with diodes. The SRAM LEF has no antenna values, so
-# check_antennas cannot see the gate area behind a macro input, nor the
-# long wires from a macro output to the gates that it drives. A diode is
-# placed beside every connected macro input and every gate on a macro
-# output net, and legalized with the rest.
+# Protect macro gates with diodes. A diode is placed beside every connected
+# macro input and every gate on a macro output net, and legalized with the
+# rest. This step was written on the belief that the SRAM LEFs have no
+# antenna values. They have: each input pin a gate area and the cumulative
+# ratio of the macro's own metal, each output a diffusion area. What
+# check_antennas leaves out is an input pin's own cumulative ratio
+# (flow/macro_antenna.tcl), which the last ECO pass judges. The diodes stay,
+# since the runs of record were made with them.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
 set diode_count 0

@@ -1,7 +1,14 @@
 # Probe: give every SRAM input pin an antenna model (gate area 0.2 um2, as
 # traced behind cb1's A_CLK in run s5's GDS, and 8 um2 of the macro's own
 # Metal2, a guess) and run OpenROAD's check_antennas on a final database.
-# Not part of the flow. Usage: openroad -threads 8 -exit runs/tools/antenna_probe.tcl
+# Not part of the flow.
+# Correction, found later: the SRAM LEFs already give every input pin an
+# antenna model (A_CLK: ANTENNAGATEAREA 0.20085, ANTENNAPARTIALMETALAREA
+# 4.0547 and ANTENNAMAXAREACAR 21.09 on Metal2), so the entries below add a
+# second gate area, of which check_antennas takes the largest (0.20085), and
+# a partial metal area that its ratios do not use: check_antennas on the
+# same database without this probe reads the same 192.89. See
+# flow/macro_antenna.tcl and runs/tools/macro_antenna_judge.tcl. Usage: openroad -threads 8 -exit runs/tools/antenna_probe.tcl
 # (reads build/venc_s5/6_final.odb, writes /tmp/antprobe.rpt)
 read_db build/venc_s5/6_final.odb
 set db [ord::get_db]
