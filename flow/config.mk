@@ -148,11 +148,12 @@ ECO_SPOT_MARGIN ?= 0.05
 # before routing, where a buffer now stands between them, and adds a new one
 # only for the rest (run s7), 3 does what 2 does and gives each macro clock
 # input a diode beside it where its net has none within CLOCK_DIODE_UM (run
-# s8). Runs s6 to s8 were failed attempts (runs/route.rst), so the default
-# stays 0. 4 gives a diode beside each SRAM input whose cumulative antenna
-# ratio, the routed wires' plus the pin's own from the LEF, which OpenROAD
-# leaves out, comes within MACRO_CAR_MARGIN of the limit (flow/macro_antenna.tcl).
-MACRO_DIODES ?= 0
+# s8). Runs s6 to s8 were failed attempts (runs/route.rst). 4 gives a diode
+# beside each SRAM input whose cumulative antenna ratio, the routed wires'
+# plus the pin's own from the LEF, which OpenROAD leaves out, comes within
+# MACRO_CAR_MARGIN of the limit (flow/macro_antenna.tcl): run s9, the run of
+# record, whose GDS the stricter antenna deck passes.
+MACRO_DIODES ?= 4
 CLOCK_DIODE_UM ?= 30
 MACRO_CAR_MARGIN ?= 0.1
 # The trunk stage routes afresh every net with a wire this close (um) to a

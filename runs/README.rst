@@ -48,6 +48,7 @@ rebuild2_s5            12        signoff    +0.175       0.000     +0.028    0  
 run_s6                 12        signoff    +0.186       0.000     +0.034    0         0       1,025,971       signoff_s6/summary.txt
 run_s7                 12        signoff    +0.168       0.000     +0.034    0         0       1,025,353       signoff_s7/summary.txt
 run_s8                 12        signoff    +0.084       0.000     -0.129    0         0       1,025,497       signoff_s8/summary.txt
+run_s9                 12        signoff    +0.172       0.000     +0.029    0         0       1,025,111       signoff_s9/summary.txt
 =====================  ========  =========  ===========  ========  ========  ========  ======  ==============  ====================
 
 The placed runs report WNS as 0.000 when no path fails; the worst slack of
@@ -93,7 +94,7 @@ markers (its DRC column). Run s4 is run s3's last pass through the trunk
 stage with the taper at each notch kept narrow, signed off twice (the
 second time with ``--record``): the run of record until run s5. Run s5 is
 the same pass through the trunk stage with each notch filled with the
-net's own metal, signed off twice likewise: the run of record. rebuild_s5
+net's own metal, signed off twice likewise: the run of record until run s9. rebuild_s5
 is ``make signoff`` in a clean clone (commit 6f32837 through the fifth ECO
 pass, then d4da23c), which made run s5's databases and GDS byte for byte.
 rebuild2_s5 is ``make signoff`` in a clean clone of commit 3ab68d2 in one
@@ -107,4 +108,9 @@ deck's one marker, which sits on an SRAM clock net (route.rst). Run s8
 (``MACRO_DIODES = 3``) also gave the macro clock pins diodes: that marker
 went, another came on bs_a3's clock pins, and sign-off failed on hold at
 the fast and typical corners (SIGNOFF FAIL; hold in the row is at the fast
-corner), a failed attempt too. Run s5 stays the run of record.
+corner), a failed attempt too. Run s9 (``MACRO_DIODES = 4``) judges the
+SRAM inputs by the cumulative antenna ratio with the pin's own from the
+LEF, which check_antennas leaves out, and gave the four pins within 10%
+of the limit a diode each: SIGNOFF OPEN with 29 items passing, every
+project check passing and no marker in the stricter deck; signed off a
+second time with ``--record``, it is the run of record.
