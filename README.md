@@ -51,8 +51,9 @@ out (flow/macro_antenna.tcl). On run s5's fourth pass it found four pins
 within 10% of the limit of 200, one over it (A_CLK of
 u_core.u_coef_buf.cb1.u_sram at 213.98), gave each a diode beside it, and
 routed 25 nets again where run s5's pass had routed 21; after its antenna
-rounds no SRAM input was within the limit's reach (runs/signoff_s9,
-last_pass.txt).
+rounds no SRAM input was over the limit by that sum, and on the final
+database none is within 10% of it (runs/signoff_s9, last_pass.txt and
+macro_antenna.txt).
 
 How run s5 was made, and how it was rebuilt: run s3 took run x's
 5_7_eco.odb through the flow of commit c3fad31 with the SRAM clock split
