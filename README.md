@@ -55,6 +55,19 @@ rounds no SRAM input was over the limit by that sum, and on the final
 database none is within 10% of it (runs/signoff_s9, last_pass.txt and
 macro_antenna.txt).
 
+Run rebuild_s9 made run s9 again from committed files: `make signoff`
+(8 threads) in a clean clone of commit 0d15c86 from synthesis through the
+fourth ECO pass, whose databases are run s5's byte for byte, then, with
+the clone moved to commit d6e5a0b (whose earlier stages differ only in
+comments, so their outputs were marked current with `make -t`), from the
+last ECO pass on, in about 4 hours in all beside other runs. Its
+5_10_eco.odb, 5_11_trunk.odb, 6_final.odb, 6_final.def, 6_final.gds and
+6_final.v are run s9's byte for byte, its sign-off gave SIGNOFF OPEN with
+the same 29 items passing (the record item against run s9's
+runs/signoff.csv) and every figure of run s9 but the simulation's run
+time, and every project check in `make signoff` passed
+(runs/signoff_rebuild_s9).
+
 How run s5 was made, and how it was rebuilt: run s3 took run x's
 5_7_eco.odb through the flow of commit c3fad31 with the SRAM clock split
 on (7 threads, build folder set up by hand); run s4 is run s3's
@@ -70,9 +83,10 @@ simulation's run time, and every project check in `make signoff` passed
 (runs/signoff_rebuild2_s5; an earlier rebuild in two steps,
 runs/signoff_rebuild_s5, gave the same). CI (`.ci/run` in a clean clone
 with an empty HOME) passed on commit a71dd45 (6 threads, about 14
-minutes), on commit 52b66c6 (8 threads, about 10 minutes) and on commit
-0d15c86 (6 threads, about 10 minutes); neither the last ECO pass nor the
-trunk stage is part of CI's flow.
+minutes), on commit 52b66c6 (8 threads, about 10 minutes), on commit
+0d15c86 (6 threads, about 10 minutes) and on commit 80a792e (6 threads,
+about 12 minutes); neither the last ECO pass nor the trunk stage is part
+of CI's flow.
 
 Passed in run s9: lock, design, bench (17 of 17), coverage, mutants, size,
 structure, gate-level runs on the final netlist (BIST of all 13 macros with
