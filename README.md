@@ -84,8 +84,9 @@ simulation's run time, and every project check in `make signoff` passed
 runs/signoff_rebuild_s5, gave the same). CI (`.ci/run` in a clean clone
 with an empty HOME) passed on commit a71dd45 (6 threads, about 14
 minutes), on commit 52b66c6 (8 threads, about 10 minutes), on commit
-0d15c86 (6 threads, about 10 minutes) and on commit 80a792e (6 threads,
-about 12 minutes); neither the last ECO pass nor the trunk stage is part
+0d15c86 (6 threads, about 10 minutes), on commit 80a792e (6 threads,
+about 12 minutes) and on commit ff086cf (6 threads, about 12 minutes);
+neither the last ECO pass nor the trunk stage is part
 of CI's flow.
 
 Passed in run s9: lock, design, bench (17 of 17), coverage, mutants, size,
