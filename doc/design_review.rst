@@ -34,7 +34,7 @@ R4     major     BIST of port B of the output FIFO at core_clk   BIST clock pins
                  had no timing arc, only A_BIST_EN was raised,   port B tested by a sys_clk sequencer, both      refused outside core reset, then function resumes);
                  and BIST could start mid-traffic.               BIST_EN high, start only in core reset with     mbist timing mode; sign-off's gate-level run of
                                                                  the formatter idle, MEN low around BIST_EN      bench bist on the final netlist, stuck cells in
-                                                                 edges, end into a core reset.                   three macros (run s5).
+                                                                 edges, end into a core reset.                   three macros (runs s5 and s9).
 R5     major     A ring write just before a field start loaded   Staging registers load within four cycles of    Bench run config (writes around a field start, a
                  a mix of two configurations, about once in      the synchronized update toggle and acknowledge  second write before the acknowledge is rejected,
                  ten hours of nonstop use.                       it; cfg_busy until then; working registers      core reset mid-field then the held configuration).

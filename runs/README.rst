@@ -50,6 +50,7 @@ run_s7                 12        signoff    +0.168       0.000     +0.034    0  
 run_s8                 12        signoff    +0.084       0.000     -0.129    0         0       1,025,497       signoff_s8/summary.txt
 run_s9                 12        signoff    +0.172       0.000     +0.029    0         0       1,025,111       signoff_s9/summary.txt
 rebuild_s9             12        signoff    +0.172       0.000     +0.029    0         0       1,025,111       signoff_rebuild_s9/summary.txt
+rebuild2_s9            12        signoff    +0.172       0.000     +0.029    0         0       1,025,111       signoff_rebuild2_s9/summary.txt
 =====================  ========  =========  ===========  ========  ========  ========  ======  ==============  ====================
 
 The placed runs report WNS as 0.000 when no path fails; the worst slack of
@@ -117,3 +118,5 @@ project check passing and no marker in the stricter deck; signed off a
 second time with ``--record``, it is the run of record. rebuild_s9 is
 ``make signoff`` in a clean clone (commit 0d15c86 through the fourth ECO
 pass, then d6e5a0b), which made run s9's databases and GDS byte for byte.
+rebuild2_s9 is ``make signoff`` in a clean clone of commit ea1cc65 in one
+make, from synthesis to sign-off, which made them byte for byte again.

@@ -68,6 +68,14 @@ runs/signoff.csv) and every figure of run s9 but the simulation's run
 time, and every project check in `make signoff` passed
 (runs/signoff_rebuild_s9).
 
+Run rebuild2_s9 made it once more, in one `make signoff` (8 threads) in a
+clean clone of commit ea1cc65, from synthesis to sign-off in about 4
+hours beside other runs, with no database set up by hand: its databases,
+DEF, GDS and netlist are run s9's byte for byte, its sign-off gave
+SIGNOFF OPEN with the same 29 items passing and every figure of run s9
+but the simulation's run time, and every project check in
+`make signoff` passed (runs/signoff_rebuild2_s9).
+
 How run s5 was made, and how it was rebuilt: run s3 took run x's
 5_7_eco.odb through the flow of commit c3fad31 with the SRAM clock split
 on (7 threads, build folder set up by hand); run s4 is run s3's
