@@ -93,8 +93,9 @@ runs/signoff_rebuild_s5, gave the same). CI (`.ci/run` in a clean clone
 with an empty HOME) passed on commit a71dd45 (6 threads, about 14
 minutes), on commit 52b66c6 (8 threads, about 10 minutes), on commit
 0d15c86 (6 threads, about 10 minutes), on commit 80a792e (6 threads,
-about 12 minutes), on commit ff086cf (6 threads, about 12 minutes) and
-on commit 74e786e (6 threads, about 10 minutes);
+about 12 minutes), on commit ff086cf (6 threads, about 12 minutes), on
+commit 74e786e (6 threads, about 10 minutes) and on commit a3d4696
+(6 threads, about 11 minutes);
 neither the last ECO pass nor the trunk stage is part
 of CI's flow.
 
