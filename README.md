@@ -94,8 +94,9 @@ with an empty HOME) passed on commit a71dd45 (6 threads, about 14
 minutes), on commit 52b66c6 (8 threads, about 10 minutes), on commit
 0d15c86 (6 threads, about 10 minutes), on commit 80a792e (6 threads,
 about 12 minutes), on commit ff086cf (6 threads, about 12 minutes), on
-commit 74e786e (6 threads, about 10 minutes) and on commit a3d4696
-(6 threads, about 11 minutes);
+commit 74e786e (6 threads, about 10 minutes), on commit a3d4696
+(6 threads, about 11 minutes) and on commit 1ccd812 (6 threads, about
+11 minutes);
 neither the last ECO pass nor the trunk stage is part
 of CI's flow.
 
