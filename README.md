@@ -96,7 +96,8 @@ minutes), on commit 52b66c6 (8 threads, about 10 minutes), on commit
 about 12 minutes), on commit ff086cf (6 threads, about 12 minutes), on
 commit 74e786e (6 threads, about 10 minutes), on commit a3d4696
 (6 threads, about 11 minutes), on commit 1ccd812 (6 threads, about
-11 minutes) and on commit dadb6c6 (6 threads, about 10 minutes);
+11 minutes), on commit dadb6c6 (6 threads, about 10 minutes) and on
+commit a38cd45 (6 threads, about 10 minutes);
 neither the last ECO pass nor the trunk stage is part
 of CI's flow.
 
