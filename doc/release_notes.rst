@@ -12,10 +12,12 @@ figures below are those of run s10, made by ``make signoff`` with the flow
 of commit 57f2242 and recorded in ``runs/signoff_s10`` and
 ``runs/signoff.csv``.
 
-The release is declared when one ``make signoff`` in a clean clone of the
-release commit, started with an empty build folder, gives the verdict and
-figures below. Its record is ``runs/release_1.0.rst``, and until that file
-exists 1.0 is a candidate only.
+Release 1.0 is declared. Its design commit is 11af50b; the commits after it
+add records and documents only. One ``make signoff`` in a clean clone of
+commit 11af50b, started with an empty build folder, gave the verdict below,
+132 of run s10's 133 figures (the other is the simulation's wall-clock
+time), and the same netlists, databases and GDS byte for byte. Its record
+is ``runs/release_1.0.rst``.
 
 Sign-off
 --------

@@ -52,6 +52,7 @@ run_s9                 12        signoff    +0.172       0.000     +0.029    0  
 rebuild_s9             12        signoff    +0.172       0.000     +0.029    0         0       1,025,111       signoff_rebuild_s9/summary.txt
 rebuild2_s9            12        signoff    +0.172       0.000     +0.029    0         0       1,025,111       signoff_rebuild2_s9/summary.txt
 run_s10                12        signoff    +0.265       0.000     +0.024    0         0       1,025,877       signoff_s10/summary.txt
+release_1.0            12        signoff    +0.265       0.000     +0.024    0         0       1,025,877       release_1.0.rst
 =====================  ========  =========  ===========  ========  ========  ========  ======  ==============  ====================
 
 Notes on the rows:
@@ -121,6 +122,9 @@ Notes on the rows:
   critical paths (route.rst, Weak drivers on critical paths), with the
   reset sweeps in the bench, the die-area goal and the faults of the own
   checks. It is the run of record.
+- release_1.0: make signoff in a clean clone of commit 11af50b with an
+  empty build folder, from synthesis; the same verdict, figures and
+  databases as run s10 (release_1.0.rst).
 - rebuild, rebuild_s5, rebuild2_s5, rebuild_s9, rebuild2_s9: runs z, s5
   and s9 made again in clean clones (below).
 

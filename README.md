@@ -18,14 +18,18 @@ the output FIFO on the east edge.
 
 ## Status
 
-The design is **not signed off**. The run of record is run s10: `make
-signoff` with the flow of commit 57f2242 (RTL of commit c3354bc, frozen
-there), records in runs/signoff_s10. Sign-off gives SIGNOFF OPEN: 29 items
-pass, none fails, and one is open on signoff/pending, a fault of the
-command (below). Every one of the project's own checks in `make signoff`
-passes. The results that the acceptance names (pinout, IR, current density,
-scan, BIST) are in doc/results.rst, and the hand-off views and how to use
-them in doc/integration.rst.
+Release 1.0 is declared (doc/release_notes.rst). The design is **not
+signed off**. The run of record is run s10: `make signoff` with the flow of
+commit 57f2242 (RTL of commit c3354bc, frozen there), records in
+runs/signoff_s10. Sign-off gives SIGNOFF OPEN: 29 items pass, none fails,
+and one is open on signoff/pending, a fault of the command (below). Every
+one of the project's own checks in `make signoff` passes. The release run,
+`make signoff` in a clean clone of commit 11af50b with an empty build
+folder, gave the same verdict, every figure but the simulation's run time,
+and the same databases and GDS (runs/release_1.0.rst). The results that
+the acceptance names (pinout, IR, current density, scan, BIST) are in
+doc/results.rst, and the hand-off views and how to use them in
+doc/integration.rst.
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -56,12 +60,7 @@ them in doc/integration.rst.
   `make check-routing` (checks/routing_layers.py) stands in and passes: every
   signal and clock wire is on Metal1 to Metal5, and every port pin above
   Metal5 lies on a bond pad. It has failed the same way with signoff 1.6d on
-  every run of record since run v.
-- Release 1.0 is prepared (doc/release_notes.rst) but not declared. It needs
-  one `make signoff` in a clean clone of the release commit with an empty
-  build folder, compared with this table in runs/release_1.0.rst.
-  Run s10 was made from run s9's databases up to the fourth ECO pass, which
-  two earlier clean-clone rebuilds had made byte for byte from synthesis.
+  every run of record since run v, and in the release run.
 
 Known weaknesses, each written down where it is measured:
 
@@ -92,8 +91,7 @@ It checks the reference model and its generated cases, runs
 `signoff run signoff/venc_chip.toml --only lock,design,bench,coverage,mutants`,
 then the flow through placement with its checks and `signoff run --early`,
 and the scan shift and reset simulations on the placed netlist. It passed
-on commit 3ee636b in a clean clone with an empty HOME in 18 minutes on 6
-threads.
+on commit 11af50b in a clean clone with an empty HOME in 20 minutes.
 
 | Target | What it does |
 |---|---|
