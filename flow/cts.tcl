@@ -51,7 +51,8 @@ foreach net $trunk {
 puts "core clock trunk: [llength $trunk] nets at twice the minimum width"
 
 # Drive each SRAM clock pin from the strongest buffer, since the pin
-# allows only 0.38 ns of slew at the slow corner
+# allows only 0.5952 ns of slew at the slow corner and 0.38 ns in the
+# fast corner's -55 C view
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue

@@ -20,7 +20,8 @@ puts "core clock trunk: rule restored on $restored nets"
 # Route in detail on the layers that load_design set
 detailed_route -output_drc $reports/5_3_route_drc.rpt -verbose 1
 
-# Repair antennas that the detailed wires left
+# Report the antennas that the detailed wires left; the route after the
+# first timing ECO (flow/reroute.tcl) repairs them
 check_antennas -report_file $reports/5_3_antenna.rpt
 tee -file $reports/5_3_route_summary.txt {report_wire_length -net * -summary}
 

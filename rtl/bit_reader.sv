@@ -16,6 +16,8 @@ module bit_reader #(
     input  logic [11:0] length_next,
     input  logic        length_next_known,
     /* verilator lint_on UNUSEDSIGNAL */
+    // No block from index on has bits left for this reader
+    input  logic        rest_empty,
 
     // Word fetch
     output logic        request,
@@ -141,6 +143,7 @@ module bit_reader #(
 
     // Running low: less than three bytes held or on the way
     assign low  = ({1'b0, count} + {1'b0, in_flight}) < 8'd24;
-    assign done = (index == 5'd25) && !have_range && (in_flight == 7'd0);
+    // Done: every bit of the segment for this reader is held or popped
+    assign done = ((index == 5'd25) || rest_empty) && !have_range && (in_flight == 7'd0);
 
 endmodule

@@ -51,7 +51,8 @@ module mbist (
         STATE_MARCH,
         STATE_DRAIN,
         STATE_PORT_B,
-        STATE_EXIT
+        STATE_EXIT,
+        STATE_ABORT
     } state_t;
 
     state_t      state;
@@ -137,7 +138,9 @@ module mbist (
     // Sequence; MEN stays low for two cycles on each side of a BIST_EN edge.
     // A start while a run is in progress is ignored. The start is judged one
     // cycle after its toggle arrives, so that a core_reset written in the
-    // same frame has passed its own synchronizer.
+    // same frame has passed its own synchronizer. A release of core_reset
+    // before the end cuts the run short: MEN falls, BIST_EN falls two cycles
+    // later, port B is stopped, and done stays 0.
     always_ff @(posedge core_clk or negedge rst_n_bist) begin
         if (!rst_n_bist) begin
             state      <= STATE_IDLE;
@@ -158,70 +161,88 @@ module mbist (
             if (wait_count != 2'd0) begin
                 wait_count <= wait_count - 2'd1;
             end
-            case (state)
-                STATE_IDLE: begin
-                    if (start_seen && allowed) begin
-                        state      <= STATE_PRE;
-                        done       <= 1'b0;
-                        wait_count <= 2'd2;
-                    end else if (start_seen) begin
-                        refused <= 1'b1;
-                    end
-                end
-                STATE_PRE: begin
-                    if (wait_over) begin
-                        state      <= STATE_ENTER;
-                        bist_en    <= 1'b1;
-                        run_b      <= 1'b1;
-                        wait_count <= 2'd2;
-                    end
-                end
-                STATE_ENTER: begin
-                    if ((wait_count == 2'd0) && status_sync[3]) begin
-                        state   <= STATE_MARCH;
-                        element <= '0;
-                        phase   <= 1'b0;
-                        address <= '0;
-                    end
-                end
-                STATE_MARCH: begin
-                    if (!last_op) begin
-                        phase <= 1'b1;
-                    end else begin
-                        phase <= 1'b0;
-                        if (!last_address) begin
-                            address <= descending ? address - 9'd1 : address + 9'd1;
-                        end else if (element == 3'd5) begin
-                            state      <= STATE_DRAIN;
-                            wait_count <= 2'd3;
-                        end else begin
-                            element <= element + 3'd1;
-                            address <= ((element == 3'd2) || (element == 3'd3)) ? 9'h1FF : 9'h000;
+            if (!status_sync[1] && (state == STATE_PRE)) begin
+                state <= STATE_IDLE;
+            end else if (!status_sync[1] && (state != STATE_IDLE) && (state != STATE_EXIT)
+                         && (state != STATE_ABORT)) begin
+                state      <= STATE_ABORT;
+                wait_count <= 2'd3;
+            end else begin
+                case (state)
+                    STATE_IDLE: begin
+                        if (start_seen && allowed) begin
+                            state      <= STATE_PRE;
+                            done       <= 1'b0;
+                            wait_count <= 2'd2;
+                        end else if (start_seen) begin
+                            refused <= 1'b1;
                         end
                     end
-                end
-                STATE_DRAIN: begin
-                    if (wait_over) begin
-                        state <= STATE_PORT_B;
-                        go_b  <= 1'b1;
+                    STATE_PRE: begin
+                        if (wait_over) begin
+                            state      <= STATE_ENTER;
+                            bist_en    <= 1'b1;
+                            run_b      <= 1'b1;
+                            wait_count <= 2'd2;
+                        end
                     end
-                end
-                STATE_PORT_B: begin
-                    if (status_sync[4]) begin
-                        state      <= STATE_EXIT;
-                        bist_en    <= 1'b0;
-                        wait_count <= 2'd2;
+                    STATE_ENTER: begin
+                        if ((wait_count == 2'd0) && status_sync[3]) begin
+                            state   <= STATE_MARCH;
+                            element <= '0;
+                            phase   <= 1'b0;
+                            address <= '0;
+                        end
                     end
-                end
-                default: begin
-                    if (wait_over) begin
-                        state <= STATE_IDLE;
-                        run_b <= 1'b0;
-                        go_b  <= 1'b0;
-                        done  <= 1'b1;
+                    STATE_MARCH: begin
+                        if (!last_op) begin
+                            phase <= 1'b1;
+                        end else begin
+                            phase <= 1'b0;
+                            if (!last_address) begin
+                                address <= descending ? address - 9'd1 : address + 9'd1;
+                            end else if (element == 3'd5) begin
+                                state      <= STATE_DRAIN;
+                                wait_count <= 2'd3;
+                            end else begin
+                                element <= element + 3'd1;
+                                address <= ((element == 3'd2) || (element == 3'd3)) ? 9'h1FF : 9'h000;
+                            end
+                        end
                     end
-                end
-            endcase
+                    STATE_DRAIN: begin
+                        if (wait_over) begin
+                            state <= STATE_PORT_B;
+                            go_b  <= 1'b1;
+                        end
+                    end
+                    STATE_PORT_B: begin
+                        if (status_sync[4]) begin
+                            state      <= STATE_EXIT;
+                            bist_en    <= 1'b0;
+                            wait_count <= 2'd2;
+                        end
+                    end
+                    STATE_EXIT: begin
+                        if (wait_over) begin
+                            state <= STATE_IDLE;
+                            run_b <= 1'b0;
+                            go_b  <= 1'b0;
+                            done  <= 1'b1;
+                        end
+                    end
+                    default: begin  // STATE_ABORT
+                        if (wait_over && bist_en) begin
+                            bist_en    <= 1'b0;
+                            run_b      <= 1'b0;
+                            go_b       <= 1'b0;
+                            wait_count <= 2'd2;
+                        end else if (wait_over) begin
+                            state <= STATE_IDLE;
+                        end
+                    end
+                endcase
+            end
         end
     end
 

@@ -93,7 +93,9 @@ module mbist_b (
     assign last_address = descending ? (address == 8'd0) : (address == 8'hFF);
     assign wait_over    = wait_count == 2'd1;
 
-    // Sequence; MEN stays low for two cycles on each side of a BIST_EN edge
+    // Sequence; MEN stays low for two cycles on each side of a BIST_EN edge.
+    // A run that u_mbist stops early (run falls before done) leaves through
+    // the drain and exit states, so that the edge keeps the same margins.
     always_ff @(posedge sys_clk or negedge rst_n_sys) begin
         if (!rst_n_sys) begin
             state      <= STATE_IDLE;
@@ -108,71 +110,79 @@ module mbist_b (
             if (wait_count != 2'd0) begin
                 wait_count <= wait_count - 2'd1;
             end
-            case (state)
-                STATE_IDLE: begin
-                    if (run_sync) begin
-                        state      <= STATE_PRE;
-                        wait_count <= 2'd2;
-                    end
-                end
-                STATE_PRE: begin
-                    if (wait_over) begin
-                        state      <= STATE_ENTER;
-                        bist_en    <= 1'b1;
-                        wait_count <= 2'd2;
-                    end
-                end
-                STATE_ENTER: begin
-                    if (wait_over) begin
-                        state <= STATE_READY;
-                        ready <= 1'b1;
-                    end
-                end
-                STATE_READY: begin
-                    if (go_sync) begin
-                        state   <= STATE_MARCH;
-                        element <= '0;
-                        phase   <= 1'b0;
-                        address <= '0;
-                    end
-                end
-                STATE_MARCH: begin
-                    if (!last_op) begin
-                        phase <= 1'b1;
-                    end else begin
-                        phase <= 1'b0;
-                        if (!last_address) begin
-                            address <= descending ? address - 8'd1 : address + 8'd1;
-                        end else if (element == 3'd5) begin
-                            state      <= STATE_DRAIN;
-                            wait_count <= 2'd3;
-                        end else begin
-                            element <= element + 3'd1;
-                            address <= ((element == 3'd2) || (element == 3'd3)) ? 8'hFF : 8'h00;
+            if (!run_sync && (state == STATE_PRE)) begin
+                state <= STATE_IDLE;
+            end else if (!run_sync && ((state == STATE_ENTER) || (state == STATE_READY)
+                                       || (state == STATE_MARCH))) begin
+                state      <= STATE_DRAIN;
+                wait_count <= 2'd3;
+            end else begin
+                case (state)
+                    STATE_IDLE: begin
+                        if (run_sync) begin
+                            state      <= STATE_PRE;
+                            wait_count <= 2'd2;
                         end
                     end
-                end
-                STATE_DRAIN: begin
-                    if (wait_over) begin
-                        state      <= STATE_EXIT;
-                        bist_en    <= 1'b0;
-                        wait_count <= 2'd2;
+                    STATE_PRE: begin
+                        if (wait_over) begin
+                            state      <= STATE_ENTER;
+                            bist_en    <= 1'b1;
+                            wait_count <= 2'd2;
+                        end
                     end
-                end
-                STATE_EXIT: begin
-                    if (wait_over) begin
-                        state <= STATE_DONE;
-                        done  <= 1'b1;
+                    STATE_ENTER: begin
+                        if (wait_over) begin
+                            state <= STATE_READY;
+                            ready <= 1'b1;
+                        end
                     end
-                end
-                default: begin
-                    if (!run_sync) begin
-                        state <= STATE_IDLE;
-                        ready <= 1'b0;
-                        done  <= 1'b0;
+                    STATE_READY: begin
+                        if (go_sync) begin
+                            state   <= STATE_MARCH;
+                            element <= '0;
+                            phase   <= 1'b0;
+                            address <= '0;
+                        end
                     end
-                end
-            endcase
+                    STATE_MARCH: begin
+                        if (!last_op) begin
+                            phase <= 1'b1;
+                        end else begin
+                            phase <= 1'b0;
+                            if (!last_address) begin
+                                address <= descending ? address - 8'd1 : address + 8'd1;
+                            end else if (element == 3'd5) begin
+                                state      <= STATE_DRAIN;
+                                wait_count <= 2'd3;
+                            end else begin
+                                element <= element + 3'd1;
+                                address <= ((element == 3'd2) || (element == 3'd3)) ? 8'hFF : 8'h00;
+                            end
+                        end
+                    end
+                    STATE_DRAIN: begin
+                        if (wait_over) begin
+                            state      <= STATE_EXIT;
+                            bist_en    <= 1'b0;
+                            wait_count <= 2'd2;
+                        end
+                    end
+                    STATE_EXIT: begin
+                        if (wait_over) begin
+                            state <= STATE_DONE;
+                            done  <= 1'b1;
+                        end
+                    end
+                    default: begin
+                        if (!run_sync) begin
+                            state <= STATE_IDLE;
+                            ready <= 1'b0;
+                            done  <= 1'b0;
+                        end
+                    end
+                endcase
+            end
         end
     end
 

@@ -343,7 +343,9 @@ module packer (
         end
     end
 
-    // Ring node, captured only while no hand-over can change the snapshot
+    // Ring node. overrun is captured on every edge; the snapshot only while
+    // no hand-over can change it, and segments and last_step read 0 while
+    // cfg_busy is set.
     sync_2ff #(
         .WIDTH (1)
     ) u_overrun_sync (
@@ -353,7 +355,7 @@ module packer (
         .q     (overrun_sys)
     );
 
-    assign node_capture = {2'b00, overrun_sys, snap_step, snap_segments};
+    assign node_capture = {2'b00, overrun_sys, {21{!cfg_busy}} & {snap_step, snap_segments}};
 
     ring_node #(
         .WIDTH (24)
@@ -364,7 +366,7 @@ module packer (
         .shift_in   (ring_shift_in),
         .shift_out  (ring_shift_out),
         .capture    (node_capture),
-        .capture_en (!cfg_busy),
+        .capture_en (1'b1),
         .data       (node_data)
     );
 

@@ -73,6 +73,8 @@ module sb_fmt (
     logic        identity_valid;
     logic [3:0]  loaded;
     logic [11:0] lengths [25];
+    logic        long_any;
+    logic [4:0]  long_last;
 
     // Readers
     logic [4:0]  own_index;
@@ -90,6 +92,7 @@ module sb_fmt (
     logic [6:0]  overflow_count;
     logic [3:0]  overflow_pop;
     logic        overflow_done;
+    logic        overflow_rest_empty;
     logic        reader_clear;
     logic [4:0]  overflow_next;
     logic        own_done;
@@ -208,18 +211,24 @@ module sb_fmt (
         end
     end
 
-    // Header words: identity (word 126) and block lengths (113 to 125)
+    // Header words: identity (word 126) and block lengths (113 to 125). The
+    // length words load in block order, so long_last ends as the last block
+    // longer than its 144-bit area, the last with an overflow part.
     always_ff @(posedge sys_clk or negedge rst_n_sys) begin
         if (!rst_n_sys) begin
             identity       <= '0;
             identity_valid <= 1'b0;
             loaded         <= '0;
+            long_any       <= 1'b0;
+            long_last      <= '0;
             for (int i = 0; i < 25; i++) begin
                 lengths[i] <= '0;
             end
         end else if (state == STATE_IDLE) begin
             identity_valid <= 1'b0;
             loaded         <= '0;
+            long_any       <= 1'b0;
+            long_last      <= '0;
         end else if (kind_3 == FETCH_HEADER) begin
             if (tag_3[3:0] == 4'd0) begin
                 identity       <= fifo_data[31:15];
@@ -232,6 +241,13 @@ module sb_fmt (
                         if (i < 12) begin
                             lengths[2 * i + 1] <= fifo_data[11:0];
                         end
+                        if ((i < 12) && (fifo_data[11:0] > 12'd144)) begin
+                            long_any  <= 1'b1;
+                            long_last <= 5'(2 * i + 1);
+                        end else if (fifo_data[27:16] > 12'd144) begin
+                            long_any  <= 1'b1;
+                            long_last <= 5'(2 * i);
+                        end
                     end
                 end
             end
@@ -241,6 +257,9 @@ module sb_fmt (
     // Own parts and the overflow stream
     assign reader_clear    = state == STATE_IDLE;
     assign overflow_next   = (overflow_index < 5'd24) ? overflow_index + 5'd1 : 5'd24;
+    // The overflow reader has passed the last block with an overflow part;
+    // it may still be stepping over the short blocks after it
+    assign overflow_rest_empty = (loaded == 4'd13) && (!long_any || (overflow_index > long_last));
     assign own_urgent      = own_request && own_low;
     assign overflow_urgent = overflow_request && overflow_low;
 
@@ -255,6 +274,7 @@ module sb_fmt (
         .length_known  (own_index[4:1] < loaded),
         .length_next       (12'd0),
         .length_next_known (1'b0),
+        .rest_empty        (1'b0),
         .request       (own_request),
         .word          (own_word),
         .offset        (own_offset),
@@ -282,6 +302,7 @@ module sb_fmt (
         .length_known  (overflow_index[4:1] < loaded),
         .length_next       (lengths[overflow_next]),
         .length_next_known (overflow_next[4:1] < loaded),
+        .rest_empty        (overflow_rest_empty),
         .request       (overflow_request),
         .word          (overflow_word),
         .offset        (overflow_offset),
