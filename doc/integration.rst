@@ -154,13 +154,12 @@ follows:
    clock running. A domain whose clock is stopped stays in reset.
 #. Release rst_n at any time. Each domain leaves reset on the second rising
    edge of its own clock after the release and accepts a transfer from the
-   third. out_valid, ring_out and scan_out are known from the third rising
-   sys_clk edge.
+   third. out_valid, ring_out and scan_out are low while rst_n is low.
 #. Optionally write the configuration through the ring. After reset
    min_step is 0 and class_enable is 1.
 #. Send video. The receiver locks on the first valid EAV, and encoding starts
-   with the first field that begins after the lock. The output bus only ever
-   shows whole sync blocks.
+   with the first field that begins after the lock. rst_n cuts the sync block
+   in progress, and a core reset completes it with 00.
 
 The ring bits core_reset and vid_reset reset the core or the video domain
 alone. They take effect at the end of the frame that writes them, and any two

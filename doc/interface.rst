@@ -38,7 +38,8 @@ Output stream
 
 A byte is transferred on every rising sys_clk edge with out_valid high. Each
 segment goes out as five sync blocks of 95 bytes in order. Idle cycles may
-fall anywhere, also inside a sync block.
+fall anywhere, also inside a sync block. The bytes of one segment span at most
+520 system cycles on the bus.
 
 =========  ==============================================================
 Byte       Content
@@ -46,8 +47,8 @@ Byte       Content
 0          B5 (sync)
 1          4A (sync)
 2          ID0: F in bit 7, band number within the field in bits 6:0
-3          ID1: segment (0 to 11) in bits 7:4, sync block (0 to 4) in 3:1
-4          ID2: quantizer step index (0 to NUM_CAND - 1) in bits 4:0
+3          ID1: segment (0 to 11) in bits 7:4, sync block (0 to 4) in 3:1, other bits 0
+4          ID2: quantizer step index (0 to NUM_CAND - 1) in bits 4:0, other bits 0
 5 to 94    Five areas of 18 bytes, area *j* in bytes 5 + 18j to 22 + 18j
 =========  ==============================================================
 
@@ -63,8 +64,9 @@ area order 0 to 24, each area's unused bits taken from where its own code
 ends. Bits left after the overflow stream runs out are 0. The five sync
 blocks carry the same ID0 and ID2.
 
-After a core reset the sync block in progress is completed with bytes 00, so
-the bus only ever shows whole sync blocks.
+A core reset completes the sync block in progress. At most one more byte of
+it follows the write edge, and the rest is 00. rst_n cuts the sync block in
+progress.
 
 Register ring
 -------------
@@ -118,7 +120,7 @@ Bits       Node          Field         Type   Meaning, reset value
 60:56      u_packer      last_step     R      Step of the last segment packed, held snapshot
 61         u_packer      overrun       R      Sticky, a segment was dropped for want of a half
 63:62      u_packer      (zero)        R      0
-79:64      u_sb_fmt      sync_blocks   R      Sync blocks sent since the core reset, wraps
+79:64      u_sb_fmt      sync_blocks   R      Sync blocks sent since the core reset, held at 0 while core_reset is set, wraps
 92:80      u_mbist       fail          R      Fail bit of each macro, see below
 93         u_mbist       fail_b        R      Port B of ofifo failed
 94         u_mbist       done          R      The last BIST run has ended (both parts)
@@ -147,6 +149,10 @@ A write frame (key A5, update 1) does the following on its last edge.
   core loads them when it leaves reset.
 
 The fail bits read 0 until done is set, and refused stays set until rst_n.
+refused is set on the fourth core_clk edge after the write edge, and done on
+the fifth core_clk edge after port B's part of the run ends. Either reaches the
+ring node on the third sys_clk edge after that, so a read frame that starts
+later shows it.
 If one frame both causes a rejection and writes 1 to cfg_rejected, the bit
 stays set. The segments and last_step fields are snapshots taken when the core
 acknowledges a hand-over. To read them fresh, write the configuration back
@@ -181,9 +187,15 @@ Coefficient buffer write and read           They never share a macro: a segment 
                                             one before is read from the other, 1,650 cycles apart.
 Packer and formatter on a half              A half belongs to one side at a time through the toggles. A
                                             segment that finds its half held is dropped and overrun is set.
-Ring write and encoding                     The shadow changes only when not busy. The working registers load
-                                            at the first active line of a field, so a field is encoded with
-                                            one configuration. A write while busy is rejected.
+Ring write and encoding                     The shadow changes only when not busy, and a write while busy is
+                                            rejected. The working registers load at the first active line of a
+                                            field, whatever the encoder still holds. A field is encoded with
+                                            one configuration when the field before has been encoded by then,
+                                            which 12 lines of vertical blanking ensure at 115 MHz (:doc:`plan`,
+                                            Configuration hand-over). With 1 to 3 lines, segments of the last
+                                            band still in the encoder take the new min_step and class_enable,
+                                            even between two blocks of one segment, and each stays a valid
+                                            code with its own step in ID2.
 Ring write and core reset in one frame      Both take effect. The core loads the new shadow when it leaves
                                             reset.
 BIST and function                           BIST runs only while core_reset is set and the formatter is idle.

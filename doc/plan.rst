@@ -118,12 +118,15 @@ channel is decoded. A code whose protection bits do not match is invalid.
 A code is valid when the luma words are exactly 3FF, 000, 000, bit 9 of XYZ
 is 1 and the protection bits match (bits 1:0 are not checked). An expected code
 whose H bit is wrong counts as missing. The last F and V are those of the most
-recent valid expected code, EAV or SAV. The miss count restarts at every valid
+recent valid expected code, EAV or SAV, or of the EAV that locked the receiver.
+The miss count restarts at every valid
 expected code, and a code at another position leaves it unchanged. The eighth
 miss loses lock at that code, which starts no line. The receiver relocks at any
-valid EAV. After locking it treats the previous SAV as unknown, so its first
-field starts only at an active line whose previous SAV, taken while locked, had
-V = 1 or another F. A missing SAV is predicted with the last F and V, so a field
+valid EAV. On locking it takes the F and V of the locking EAV as the last F and
+V and as those of the previous SAV. So when it locks on the EAV of the last
+blanking line (V = 1) and the next SAV has V = 0, that line starts a field,
+after a vid_reset, a rst_n or a loss of lock alike, and the field is encoded
+whole and exactly. A missing SAV is predicted with the last F and V, so a field
 whose first SAV is lost starts one line late, and a lost SAV at the end of a
 field adds one line of blanking as video.
 
@@ -131,7 +134,9 @@ A lost or false code therefore costs nothing while lock holds. After a reset,
 a loss of lock, an overflow or a core reset, nothing is written until the first
 active line of a later field. A full video FIFO drops the rest of the field and
 sets the sticky overflow bit, and the end-of-field marker is written as soon as
-the FIFO has room.
+the FIFO has room. The line cut by the overflow counts as written, so its band
+goes out with the words after the cut undefined. An overflow needs a core clock
+far below the rated one.
 
 The video FIFO word is 23 bits: the field bit F in bit 22, a kind in bits
 21:20 and the video word in bits 19:0.
@@ -182,7 +187,9 @@ then handed to the block former with its line count, its band number within
 the field and the field bit F. A band with fewer than eight lines is read with
 its last line repeated. The band writer never writes into a band that the
 block former still holds: the band is dropped and the sticky band-drop bit is
-set (this needs a core clock below about 87 MHz). A dropped band does not
+set (with 1080i timing this needs a core clock below about 87 MHz, while with
+a few lines of vertical blanking a band can be dropped at 115 MHz). Fields of
+any number of lines and any blanking are accepted. A dropped band does not
 advance the alternation, so the next band tries the same buffer, while band
 numbers keep counting. A vid_reset or a core_reset
 drops the band in progress.
@@ -308,7 +315,8 @@ synchronizer, and the formatter returns it the same way. The packer uses the
 halves alternately from half 0. If the half that a segment needs is still
 held by the formatter when the segment's first code arrives, the packer drops
 the whole segment and sets the sticky overrun bit. After any reset it waits
-for a released half.
+for a released half. Halves filled while sys_clk is stopped are sent, exact,
+once it runs again.
 
 Sync-block formatter
 ~~~~~~~~~~~~~~~~~~~~
@@ -372,9 +380,24 @@ returns an acknowledge toggle. The ring shows cfg_busy from the update until
 the acknowledge arrives, and rejects configuration writes while busy (the
 sticky cfg_rejected bit is set), so the shadow never changes while the core
 may be loading it. The working registers load from staging at the first
-active line of each field. When the core leaves reset it loads staging from
-the shadow once, so the configuration survives a core reset, and encoding
-resumes with it at the next field.
+active line of each field, whatever the encoder still holds. When the core
+leaves reset it loads staging from the shadow once, so the configuration
+survives a core reset, and encoding resumes with it at the next field.
+
+A field is encoded with one configuration when its first active line comes
+after the last band of the field before has been encoded. At the end-of-field
+marker the encoder can still hold two bands, the one in progress and the
+field's last, and the block former takes 12 x 1,650 = 19,800 core cycles for
+each. The last segment has therefore chosen its step at most 39,600 core
+cycles after the marker, plus about 160 cycles through the DCT and the
+estimator. That is 346 us, or 11.7 lines of 29.6 us at 115 MHz, so 12 lines of
+vertical blanking are enough there. A core clock that just keeps up with the
+video takes one band period of 8 lines for a band, and needs 16 lines plus the
+latency. The 1080i blanking of 22 lines or more therefore always allows it.
+With 1 to 3 lines of blanking, segments of the last band that are still in the
+encoder take the new min_step and class_enable, even between two blocks of one
+segment. Every segment stays a valid code, with its own step in ID2 and each
+block's class.
 
 Resets
 ------
@@ -404,9 +427,10 @@ The minimum lengths cover every clock, pipeline and handshake that a reset
 must clear, with three cycles of the slowest clock reached. Any two ring frames
 are further apart than four sys_clk cycles, so a ring-driven reset always
 meets its minimum. No port accepts a transfer while the logic behind it is in
-reset: the video input is ignored while the vid domain or the core is in
-reset, ring_en is ignored while rst_n holds the system domain, and out_valid
-stays low while the formatter is idle.
+reset. No video word is written while the vid domain or the core is in reset,
+and the receiver keeps its lock through a core reset. ring_en is ignored while
+rst_n holds the system domain, and out_valid stays low while the formatter is
+idle.
 
 Memory BIST
 -----------
@@ -440,7 +464,9 @@ domain (chains 0 to 2 on core_clk, 3 on vid_clk, 4 on sys_clk), so no lockup
 latch is needed, and no chain ends on a synchronizer's first stage. In test
 mode the reset synchronizers are bypassed by rst_n, and their own stages are
 reset by rst_n alone, not by the ring's domain resets, which are scan flops
-that change while the chains shift. Every clock gate's test enable is
+that change while the chains shift. Keep core_reset and vid_reset at 0 in test
+mode. They reset no domain there, and their effect on the formatter and the
+other units is not specified. Every clock gate's test enable is
 scan_en. scan_out[i] is the last bit of chain *i* ANDed with scan_en, so it is
 constant outside shift.
 
