@@ -250,6 +250,7 @@ carries the other read-write fields as last read.
 #. Write a frame with core_reset clear to resume encoding.
 
 A bist_start while BIST runs is ignored. refused is sticky until rst_n.
+Clearing core_reset before done is 1 ends the run, and done then stays 0.
 After BIST the macros hold march data, which is why BIST ends into the core
 reset that you still hold. The result of this procedure on the final
 netlist, with stuck cells in three macros, is in :doc:`results`.

@@ -123,7 +123,7 @@ Bits       Node          Field         Type   Meaning, reset value
 79:64      u_sb_fmt      sync_blocks   R      Sync blocks sent since the core reset, held at 0 while core_reset is set, wraps
 92:80      u_mbist       fail          R      Fail bit of each macro, see below
 93         u_mbist       fail_b        R      Port B of ofifo failed
-94         u_mbist       done          R      The last BIST run has ended (both parts)
+94         u_mbist       done          R      The last BIST run has ended (both parts), 0 after a run cut short
 95         u_mbist       refused       R      Sticky, bist_start came while not allowed
 =========  ============  ============  =====  ======================================================
 
@@ -152,12 +152,13 @@ The fail bits read 0 until done is set, and refused stays set until rst_n.
 refused is set on the fourth core_clk edge after the write edge, and done on
 the fifth core_clk edge after port B's part of the run ends. Either reaches the
 ring node on the third sys_clk edge after that, so a read frame that starts
-later shows it.
+later shows it. A release of core_reset during a run cuts it short and leaves
+done at 0, so the fail bits and fail_b read 0 until a later run ends.
 If one frame both causes a rejection and writes 1 to cfg_rejected, the bit
 stays set. The segments and last_step fields are snapshots taken when the core
 acknowledges a hand-over. To read them fresh, write the configuration back
-unchanged and wait for cfg_busy to clear. They read as zero until the first
-hand-over after a core reset.
+unchanged and wait for cfg_busy to clear. They read as zero while cfg_busy is
+set and until the first hand-over after a core reset.
 
 Output FIFO halves
 ------------------
@@ -199,7 +200,8 @@ Ring write and encoding                     The shadow changes only when not bus
 Ring write and core reset in one frame      Both take effect. The core loads the new shadow when it leaves
                                             reset.
 BIST and function                           BIST runs only while core_reset is set and the formatter is idle.
-                                            A bist_start at any other time is refused. While BIST runs, the
+                                            A bist_start at any other time is refused, and a release of
+                                            core_reset ends a run in progress. While BIST runs, the
                                             functional ports of the macros are idle and the bus shows nothing.
 Two BIST starts                             A bist_start while a run is in progress is ignored.
 vid_reset and core_reset together           Each domain is reset, and the FIFO is empty on both sides when the

@@ -447,6 +447,13 @@ by any read that differs. The test takes 5,120 core cycles and 2,560 system
 cycles. BIST ends into the core reset that the host still holds, because the
 macros then hold march data.
 
+A release of core_reset ends a run in progress. ``u_mbist`` drops MEN, drops
+BIST_EN two cycles later and stops ``u_mbist_b``, which does the same on port
+B, and done stays 0. The single-port macros and port A are back on their
+functional ports six core cycles after the release passes its synchronizer,
+and port B about eight system cycles after that, before the first video word
+of a field can reach a macro.
+
 Modes
 -----
 
