@@ -340,6 +340,7 @@ module venc_tb;
     // Configuration: hand-over, rejected write, write at a field start, core reset
     task automatic run_config();
         ring_t r;
+        ring_t ones;
         int offsets [6] = '{-12, -3, 0, 2, 5, 12};
         int offset;
         int first_line;
@@ -465,6 +466,38 @@ module venc_tb;
         monitor.wait_blocks(from + field1_blocks, 900.0e3, "field 1");
         check_arrival(from, field1_first, field1_blocks, 0, "field 1 after the core reset");
         check_status(field1_blocks / SEGMENT_BLOCKS, monitor.expected_blocks - 1, 1'b0, 1'b1);
+
+        // Read while busy. With core_clk held the hand-over stays open, and the
+        // packer's node must capture again after a frame of ones in R[63:40].
+        core_run = 1'b0;
+        note("core_clk held for reads while busy");
+        ring.set_config(5'd3, 1'b0);
+        ones = '0;
+        ones.segments = '1;
+        ones.last_step = '1;
+        ones.overrun = 1'b1;
+        ones.zero_62 = '1;
+        ring.frame(ones, 5, r);
+        expect_value("cfg_busy at a read while busy", r.cfg_busy, 1);
+        ring.read(r);
+        note($sformatf("ring after a read of ones in R[63:40] while busy: %s", ring_text(r)));
+        expect_value("cfg_busy at the next read", r.cfg_busy, 1);
+        expect_value("overrun while busy", r.overrun, 0);
+        expect_value("R[63:62] while busy", r.zero_62, 0);
+        expect_value("segments while busy", r.segments, 0);
+        expect_value("last_step while busy", r.last_step, 0);
+
+        // Let the hand-over end, and the snapshot read again
+        core_run = 1'b1;
+        note("core_clk running");
+        ring.wait_not_busy(r);
+        note($sformatf("ring after the hand-over: %s", ring_text(r)));
+        expect_value("segments after the hand-over", r.segments, field1_blocks / SEGMENT_BLOCKS);
+        expect_value("last_step after the hand-over", r.last_step, monitor.step_of(monitor.expected_blocks - 1));
+        expect_value("overrun after the hand-over", r.overrun, 0);
+        expect_value("min_step after the hand-over", r.min_step, 3);
+        expect_value("class_enable after the hand-over", r.class_enable, 0);
+        expect_value("cfg_rejected after the hand-over", r.cfg_rejected, 0);
         check_idle_after(from + field1_blocks, "config");
     endtask
 
@@ -1261,6 +1294,47 @@ module venc_tb;
         note($sformatf("%0d sync blocks cut by rst_n", monitor.cut_blocks));
     endtask
 
+    // Poll the ring until the receiver holds lock
+    task automatic wait_locked(output ring_t r);
+        for (int attempt = 0; attempt < 30; attempt++) begin
+            ring.read(r);
+            if (r.locked) return;
+        end
+        complain($sformatf("locked still 0 after 30 reads: %s", ring_text(r)));
+    endtask
+
+    // Start BIST, release core_reset with its write edge after_ns from the start's, and encode field 1 at once
+    task automatic bist_cut_short(input realtime after_ns, input string part, input int field1_first, input int field1_blocks);
+        ring_t r;
+        realtime start_ns;
+        int from;
+
+        ring.core_reset = 1'b1;
+        ring.write();
+        #(6.0 * SYS_PERIOD);
+        monitor.formatter_held = 1'b1;
+        ring.write(1'b1);
+        start_ns = ring.last_write_ns;
+
+        // Release core_reset, then field 1 from the next line boundary
+        ring.core_reset = 1'b0;
+        ring.write(1'b0, 1'b0, int'(after_ns / SYS_PERIOD) - 98);
+        monitor.formatter_held = 1'b0;
+        video.jump(video.field_first[1], video.lines);
+        from = monitor.rx_block.size();
+        note($sformatf("core_reset released %0.3f us after bist_start, in %s's part", (ring.last_write_ns - start_ns) / 1000.0, part));
+
+        // Check the field and the ring after it
+        monitor.wait_blocks(from + field1_blocks, 900.0e3, {"field 1 after BIST cut short in ", part, "'s part"});
+        check_arrival(from, field1_first, field1_blocks, 0, {"field 1 after BIST cut short in ", part, "'s part"});
+        check_status(field1_blocks / SEGMENT_BLOCKS, monitor.expected_blocks - 1, 1'b0, 1'b1);
+        r = ring.last_read;
+        expect_value({"done after BIST cut short in ", part, "'s part"}, r.done, 0);
+        expect_value({"fail after BIST cut short in ", part, "'s part"}, r.fail, 0);
+        expect_value({"fail_b after BIST cut short in ", part, "'s part"}, r.fail_b, 0);
+        expect_value({"refused after BIST cut short in ", part, "'s part"}, r.refused, 0);
+    endtask
+
     // Memory BIST through the ring, then encoding again
     task automatic run_bist();
         ring_t r;
@@ -1339,6 +1413,16 @@ module venc_tb;
         check_arrival(0, field1_first, field1_blocks, 0, "field 1 after BIST");
         check_status(field1_blocks / SEGMENT_BLOCKS, monitor.expected_blocks - 1, 1'b0, 1'b1);
         check_idle_after(field1_blocks, "bist");
+
+        // Cut BIST short after rst_n, once in port A's part and once in port B's.
+        // Port B's part starts after the 5,120 core cycles of port A's and lasts
+        // 2,560 sys cycles, so the second release falls well inside it.
+        pulse_rst_n();
+        wait_locked(r);
+        note($sformatf("ring after rst_n: %s", ring_text(r)));
+        bist_cut_short(4.0e3 + 8.0e3 * random_fraction(), "port A", field1_first, field1_blocks);
+        bist_cut_short(5120.0 * core_period + 2.0e3 + 24.0e3 * random_fraction(), "port B", field1_first, field1_blocks);
+        check_idle_after(3 * field1_blocks, "bist");
     endtask
 
     initial begin
