@@ -194,6 +194,144 @@ def rate_stream(num_cand):
     return stream
 
 
+# Full segments
+
+SPILL_SEED = 9
+SPILL_BANDS = 1
+SPILL_STEP = 1
+SPILL_LONG = 10
+SPILL_DRAWS = 8
+SPILL_ROUNDS = 4
+SPILL_AMPLITUDE = 320.0
+SPILL_WIDTHS = (32, 16, 16)
+
+
+def spill_layout():
+    """Quiet planes of the field in 10 bits, and for each column the segment
+    whose noisy macroblock holds it (-1 elsewhere) and that macroblock's fifth."""
+    lines = SPILL_BANDS * model.BAND_LINES
+    planes = [np.zeros((lines, model.MACROBLOCKS * width), dtype=np.int64) for width in SPILL_WIDTHS]
+    owners = [np.full(model.MACROBLOCKS * width, -1, dtype=np.int64) for width in SPILL_WIDTHS]
+    fifths = [np.zeros(model.MACROBLOCKS * width, dtype=np.int64) for width in SPILL_WIDTHS]
+    ramps = [-12 + (24 * np.arange(width)) // (width - 1) for width in SPILL_WIDTHS]
+    for macroblock in range(model.MACROBLOCKS):
+        fifth, local = divmod(macroblock, 12)
+        segment = (local - 5 * fifth) % 12
+        for part, width in enumerate(SPILL_WIDTHS):
+            columns = slice(width * macroblock, width * (macroblock + 1))
+            if fifth < 2:
+                owners[part][columns] = segment
+                fifths[part][columns] = fifth
+            for band in range(SPILL_BANDS):
+                rows = slice(band * model.BAND_LINES, (band + 1) * model.BAND_LINES)
+                planes[part][rows, columns] = 4 * (123 + (7 * macroblock + 3 * band) % 5)
+
+                # Add a ramp of 6 sample levels to the luma of later macroblocks, and to their chroma
+                texture = (segment + fifth + band) % 3 if fifth >= 2 else 0
+                if (part == 0 and texture >= 1) or (part > 0 and texture == 2):
+                    planes[part][rows, columns] += ramps[part] if part < 2 else -ramps[part]
+    return planes, owners, fifths
+
+
+def spill_units(layout, pattern):
+    """Unit noise planes of one draw, on the noisy macroblocks only."""
+    _, owners, fifths = layout
+    units = [np.zeros((SPILL_BANDS * model.BAND_LINES, model.MACROBLOCKS * width)) for width in SPILL_WIDTHS]
+    for band in range(SPILL_BANDS):
+        rows = slice(band * model.BAND_LINES, (band + 1) * model.BAND_LINES)
+        for segment in range(model.SEGMENTS):
+            rng = np.random.default_rng([SPILL_SEED, band, segment, pattern])
+            for part, width in enumerate(SPILL_WIDTHS):
+                draw = rng.uniform(-1.0, 1.0, (2, model.BAND_LINES, width))
+                for fifth in range(2):
+                    columns = np.flatnonzero((owners[part] == segment) & (fifths[part] == fifth))
+                    units[part][rows, columns] = draw[fifth]
+    return units
+
+
+def spill_map(layout, values):
+    """Spread a bands x segments table over the noisy columns of each plane."""
+    _, owners, _ = layout
+    band_of_row = np.arange(SPILL_BANDS * model.BAND_LINES)[:, None] // model.BAND_LINES
+    return [np.where(owner >= 0, values[band_of_row, np.maximum(owner, 0)], 0) for owner in owners]
+
+
+def spill_planes(layout, units, amplitudes):
+    """Luma, Cb and Cr of the field with each segment's noise at its amplitude."""
+    quiet = layout[0]
+    return [np.clip(plane + np.rint(amplitude * unit).astype(np.int64), 0x004, 0x3fb)
+            for plane, amplitude, unit in zip(quiet, spill_map(layout, amplitudes), units)]
+
+
+def spill_lengths(planes, num_cand):
+    """Block lengths of every segment at step 1, as bands x segments x blocks."""
+    luma, cb, cr = planes
+    chroma = np.empty_like(luma)
+    chroma[:, 0::2] = cb
+    chroma[:, 1::2] = cr
+    rows = [model.prefilter_line(words) for words in (luma << 10) | chroma]
+    blocks = []
+    for band in range(SPILL_BANDS):
+        lines = rows[band * model.BAND_LINES:(band + 1) * model.BAND_LINES]
+        data = model.Band(1, band, model.BAND_LINES, *(np.array([line[part] for line in lines]) for part in range(3)))
+        blocks.extend(model.segment_blocks(data, segment) for segment in range(model.SEGMENTS))
+    lengths = model.block_lengths(np.concatenate(blocks), SPILL_STEP, 1, num_cand)
+    return lengths.reshape(SPILL_BANDS, model.SEGMENTS, model.SEGMENT_BLOCKS)
+
+
+def spill_stream(num_cand):
+    """One band of field F=1 whose every segment is exactly 3,600 bits at step 1,
+    ten long blocks and then fifteen short ones, so that the overflow stream
+    ends on the segment's last bit."""
+    layout = spill_layout()
+    shape = (SPILL_BANDS, model.SEGMENTS)
+    amplitudes = np.zeros(shape)
+    patterns = np.zeros(shape, dtype=np.int64)
+    exact = np.zeros(shape, dtype=bool)
+
+    for round_index in range(SPILL_ROUNDS):
+        first = round_index * SPILL_DRAWS
+        draws = [spill_units(layout, first + slot) for slot in range(SPILL_DRAWS)]
+        low = np.zeros((SPILL_DRAWS,) + shape)
+        high = np.full((SPILL_DRAWS,) + shape, SPILL_AMPLITUDE)
+
+        # Bisect every segment's amplitude under each draw on its step 1 total
+        for _ in range(16):
+            middle = (low + high) / 2
+            for slot, units in enumerate(draws):
+                totals = spill_lengths(spill_planes(layout, units, middle[slot]), num_cand).sum(axis=2)
+                fits = totals <= model.BUDGET_BITS
+                low[slot] = np.where(fits, middle[slot], low[slot])
+                high[slot] = np.where(fits, high[slot], middle[slot])
+
+        # Keep the first draw whose amplitude below the crossing gives the budget exactly
+        for slot, units in enumerate(draws):
+            lengths = spill_lengths(spill_planes(layout, units, low[slot]), num_cand)
+            hit = (~exact & (lengths.sum(axis=2) == model.BUDGET_BITS)
+                   & (lengths[:, :, :SPILL_LONG].min(axis=2) > model.AREA_BITS)
+                   & (lengths[:, :, SPILL_LONG:].max(axis=2) <= model.AREA_BITS))
+            # A segment that no draw tunes keeps the first one, below the budget
+            keep = hit | (~exact & (round_index == 0) & (slot == 0))
+            amplitudes = np.where(keep, low[slot], amplitudes)
+            patterns = np.where(keep, first + slot, patterns)
+            exact |= hit
+        print(f"spill: draws {first} to {first + SPILL_DRAWS - 1}, "
+              f"{exact.sum()} of {exact.size} segments at {model.BUDGET_BITS} bits")
+        if exact.all():
+            break
+
+    # Take each segment's noise from the draw it kept
+    units = [np.zeros(plane.shape) for plane in layout[0]]
+    for pattern in np.unique(patterns):
+        chosen = spill_map(layout, patterns == pattern)
+        for part, draw in enumerate(spill_units(layout, pattern)):
+            units[part] = np.where(chosen[part], draw, units[part])
+    planes = spill_planes(layout, units, amplitudes)
+    stream = Stream()
+    stream.add_field(1, [interleave(*(plane[row] for plane in planes)) for row in range(len(planes[0]))])
+    return stream
+
+
 # Cases
 
 def noise_stream(seed, second_field):
@@ -261,6 +399,8 @@ CASES = {
                "two noise fields, F=0 of 32 lines and F=1 of 8 lines"),
     "rate": (rate_stream, 0, 1,
              "F=0 of 16 lines, each segment's noise puts one candidate's total just under or over the budget"),
+    "spill": (spill_stream, 1, 1,
+              "F=1 of 8 flat lines, noise in macroblocks 0 and 1 makes each segment exactly 3,600 bits at step 1"),
 }
 
 
@@ -324,7 +464,7 @@ def main():
     for name in args.cases:
         start = time.time()
         build, min_step, class_enable, description = CASES[name]
-        words = (build(num_cand) if build is rate_stream else build()).words()
+        words = (build(num_cand) if build in (rate_stream, spill_stream) else build()).words()
         segments = model.encode(words, min_step, class_enable, num_cand)
         if not segments:
             raise SystemExit(f"{name}: no segments")

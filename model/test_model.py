@@ -190,6 +190,17 @@ def test_scalar_segment():
         assert result.codes == codes[result.step]
 
 
+def test_block_lengths():
+    bands = model.form_bands(model.receive(make_cases.mixed_stream().words())[0])
+    for band, segment, class_enable, num_cand in ((bands[0], 3, 1, 12), (bands[2], 7, 0, 20)):
+        result = model.encode_segment(band, segment, 0, class_enable, num_cand)
+        blocks = model.segment_blocks(band, segment)
+        for candidate in range(num_cand):
+            lengths = model.block_lengths(blocks, candidate, class_enable, num_cand)
+            assert int(lengths.sum()) == result.totals[candidate]
+        assert list(model.block_lengths(blocks, result.step, class_enable, num_cand)) == result.lengths
+
+
 def test_fifo_carries_active_words():
     stream = make_cases.mixed_stream()
     fifo, _ = model.receive(stream.words())

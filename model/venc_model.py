@@ -423,6 +423,13 @@ def candidate_totals(scanned, classes, num_cand):
             for candidate in range(num_cand)]
 
 
+def block_lengths(blocks, candidate, class_enable, num_cand):
+    """Code length of each block of (n, 8, 8) samples under one candidate."""
+    scanned = zigzag_scan(forward_dct(blocks))
+    classes = activity_class(scanned, class_enable)
+    return code_lengths(quantize(scanned, classes, candidate, num_cand))
+
+
 def select_step(totals, min_step, num_cand):
     first = min(min_step, num_cand - 1)
     for candidate in range(first, num_cand):

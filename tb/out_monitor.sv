@@ -59,9 +59,11 @@ module out_monitor
             learned_valid[i] = 1'b0;
     end
 
-    // Load a set, the second with the same IDs in the same order as the first
-    task automatic load(input string path);
+    // Load a set, the second with the same IDs in the same order as the first.
+    // Appending adds a case's blocks to the only set, each under an ID of its own.
+    task automatic load(input string path, input logic append = 1'b0);
         int total;
+        int first;
 
         for (int i = 0; i < SET_BYTES; i++)
             loading[i] = 9'h100;
@@ -72,6 +74,26 @@ module out_monitor
         if (total == 0 || total % BLOCK_BYTES != 0 || sets == 2) begin
             $display("BENCH FAIL monitor: %s holds %0d bytes, not whole sync blocks", path, total);
             $finish;
+        end
+        if (append) begin
+            first = expected_blocks;
+            if (sets != 1 || first * BLOCK_BYTES + total > SET_BYTES) begin
+                $display("BENCH FAIL monitor: %s cannot follow %0d sync blocks in %0d sets", path, first, sets);
+                $finish;
+            end
+            for (int i = 0; i < total; i++)
+                expected[first * BLOCK_BYTES + i] = loading[i];
+            expected_blocks = first + total / BLOCK_BYTES;
+            for (int i = first; i < expected_blocks; i++) begin
+                if (index_of[key_of(i)] >= 0) begin
+                    $display("BENCH FAIL monitor: %s repeats the ID of sync block %0d", path, i);
+                    $finish;
+                end
+                index_of[key_of(i)] = i;
+            end
+            $display("monitor: %s, %0d sync blocks, %0d segments, from block %0d", path, total / BLOCK_BYTES,
+                     total / BLOCK_BYTES / SEGMENT_BLOCKS, first);
+            return;
         end
         for (int i = 0; i < SET_BYTES; i++)
             expected[sets * SET_BYTES + i] = loading[i];

@@ -337,6 +337,46 @@ module venc_tb;
         check_idle_after(monitor.expected_blocks, name);
     endtask
 
+    // Rate: budget edges at min_step 0, then a field of full segments at min_step 1
+    task automatic run_rate();
+        ring_t r;
+        int rate_lines;
+        int rate_blocks;
+        int spill_lines;
+
+        load_case("rate");
+        rate_lines = video.lines;
+        rate_blocks = monitor.expected_blocks;
+        video.load("tests/cases/spill/video.hex", 1'b1);
+        monitor.load("tests/cases/spill/expected.hex", 1'b1);
+        spill_lines = video.lines - rate_lines;
+        power_on();
+
+        // Play the rate field, whole and exact
+        video.play(0, rate_lines);
+        check_snapshot();
+        monitor.wait_blocks(rate_blocks, 1.0e3 * (30.0 * rate_lines + 400.0), "rate");
+        check_arrival(0, 0, rate_blocks, 0, "rate");
+        check_status(rate_blocks / SEGMENT_BLOCKS, rate_blocks - 1, 1'b0, 1'b0);
+        check_idle_after(rate_blocks, "rate");
+
+        // Set min_step 1 and class_enable 1 in the blanking between the fields
+        ring.set_config(5'd1, 1'b1);
+        ring.wait_not_busy(r);
+        note($sformatf("ring before the spill field: %s", ring_text(r)));
+        expect_value("min_step", r.min_step, 1);
+        expect_value("class_enable", r.class_enable, 1);
+        expect_value("cfg_rejected", r.cfg_rejected, 0);
+
+        // Play the spill field, each segment 3,600 bits with the overflow stream ending on its last bit
+        video.play(rate_lines, spill_lines);
+        monitor.wait_blocks(monitor.expected_blocks, 1.0e3 * (30.0 * spill_lines + 400.0), "spill");
+        check_arrival(rate_blocks, rate_blocks, monitor.expected_blocks - rate_blocks, 0, "spill");
+        check_status(monitor.expected_blocks / SEGMENT_BLOCKS, monitor.expected_blocks - 1, 1'b0, 1'b1);
+        expect_value("sync_blocks", ring.last_read.sync_blocks, monitor.expected_blocks % 65536);
+        check_idle_after(monitor.expected_blocks, "rate");
+    endtask
+
     // Configuration: hand-over, rejected write, write at a field start, core reset
     task automatic run_config();
         ring_t r;
@@ -1365,7 +1405,7 @@ module venc_tb;
             "mixed":    run_whole("mixed", 1'b0);
             "errors":   run_whole("errors", 1'b1);
             "lockloss": run_whole("lockloss", 1'b1);
-            "rate":     run_whole("rate", 1'b0);
+            "rate":     run_rate();
             "config":   run_config();
             "sysstop":  run_sysstop();
             "resets":   run_resets();

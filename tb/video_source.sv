@@ -39,20 +39,23 @@ module video_source
         end
     end
 
-    task automatic load(input string path);
+    // Load a case, or add its lines after those already held
+    task automatic load(input string path, input logic append = 1'b0);
+        int first;
         int count;
 
-        for (int i = 0; i < MAX_WORDS; i++)
+        first = append ? lines * LINE_WORDS : 0;
+        for (int i = first; i < MAX_WORDS; i++)
             words[i] = 21'h100000;
-        $readmemh(path, words);
+        $readmemh(path, words, first);
         count = 0;
-        while (count < MAX_WORDS && !words[count][20])
+        while (first + count < MAX_WORDS && !words[first + count][20])
             count++;
         if (count == 0 || count % LINE_WORDS != 0) begin
             $display("BENCH FAIL video: %s holds %0d words, not whole lines", path, count);
             $finish;
         end
-        lines = count / LINE_WORDS;
+        lines = (first + count) / LINE_WORDS;
         find_fields();
         $display("video: %s, %0d lines, %0d fields", path, lines, field_count);
         for (int i = 0; i < field_count; i++)
