@@ -110,3 +110,28 @@ L6     minor     The project's own checks in make signoff were   A [[fault]] ent
                  hand, and nothing showed on later runs that     its input on every whole sign-off run.
                  they still caught one.
 =====  ========  ==============================================  ==============================================  ===================================================
+
+Findings at the chip's ports after release 1.0
+----------------------------------------------
+
+Rows P1 to P3 are faults of the released RTL, each found by a case run at
+the chip's ports, on venc_chip and on venc_core at NUM_CAND 20. Run s11 is
+the whole sign-off run of the mended RTL.
+
+=====  ========  ==============================================  ==============================================  ===================================================
+Row    Severity  Failing case                                    Fix                                             Covered by
+=====  ========  ==============================================  ==============================================  ===================================================
+P1     major     Releasing core_reset during a BIST run left     A release of core_reset ends the run: MEN       Bench run bist, which cuts two runs short, in port
+                 every macro on its BIST port until port B's     falls, BIST_EN falls two cycles later on each   A's part and in port B's, each followed at once by
+                 part had ended, so the field that followed      port, and done stays 0.                         an exact field and a read of done, fail, fail_b and
+                 was encoded from march data.                                                                    refused.
+P2     major     While cfg_busy was set the packer's ring node   The node captures on every edge. segments and   Bench runs config, seeds 2 and 4, which read twice
+                 captured nothing, so R[63:40] read back the     last_step read 0 while cfg_busy is set.         with core_clk held after a frame of ones in
+                 bits of the frame before, and overrun did not                                                   R[63:40].
+                 show its status.
+P3     major     A legal segment of exactly 3,600 bits whose     The overflow reader is done once it has         Bench run rate, which plays the spill case, every
+                 overflow stream fills its last areas fired the  passed the last block with an overflow part     segment exactly 3,600 bits at step 1.
+                 formatter's assertion at its last byte, since   and has nothing in flight.
+                 the reader stepped over the short blocks one
+                 cycle too late.
+=====  ========  ==============================================  ==============================================  ===================================================
