@@ -204,6 +204,17 @@ SPILL_DRAWS = 8
 SPILL_ROUNDS = 4
 SPILL_AMPLITUDE = 320.0
 SPILL_WIDTHS = (32, 16, 16)
+SPILL_GAP_LINES = 3
+SPILL_GAP_AMPLITUDE = 480.0
+SPILL_GAP_READER_BITS = 64
+SPILL_GAP_START_BITS = (56, 63)
+SPILL_GAP_START_AMPLITUDE = (4.0, 16.0)
+SPILL_GAP_START_STEP = 0.25
+SPILL_GAP_START_DRAWS = 8
+
+# Plane and columns of each block within its macroblock. Luma samples 10 and
+# 21 are left out, since the prefilter takes each of them into two blocks.
+SPILL_GAP_COLUMNS = ((0, 0, 10), (0, 11, 21), (0, 22, 32), (1, 0, 16), (2, 0, 16))
 
 
 def spill_layout():
@@ -264,25 +275,128 @@ def spill_planes(layout, units, amplitudes):
 
 
 def spill_lengths(planes, num_cand):
-    """Block lengths of every segment at step 1, as bands x segments x blocks."""
+    """Block lengths of every segment at step 1, as bands x segments x blocks.
+    A short last band repeats its last line, as the band writer does."""
     luma, cb, cr = planes
     chroma = np.empty_like(luma)
     chroma[:, 0::2] = cb
     chroma[:, 1::2] = cr
     rows = [model.prefilter_line(words) for words in (luma << 10) | chroma]
     blocks = []
-    for band in range(SPILL_BANDS):
-        lines = rows[band * model.BAND_LINES:(band + 1) * model.BAND_LINES]
+    for band, first in enumerate(range(0, len(rows), model.BAND_LINES)):
+        lines = rows[first:first + model.BAND_LINES]
+        lines += [lines[-1]] * (model.BAND_LINES - len(lines))
         data = model.Band(1, band, model.BAND_LINES, *(np.array([line[part] for line in lines]) for part in range(3)))
         blocks.extend(model.segment_blocks(data, segment) for segment in range(model.SEGMENTS))
     lengths = model.block_lengths(np.concatenate(blocks), SPILL_STEP, 1, num_cand)
-    return lengths.reshape(SPILL_BANDS, model.SEGMENTS, model.SEGMENT_BLOCKS)
+    return lengths.reshape(-1, model.SEGMENTS, model.SEGMENT_BLOCKS)
+
+
+def gap_targets():
+    """Shortest and longest length of each noisy block of the gap band, by
+    segment. In segments 0 to 7, blocks 0 and 18 or 19 are long and the blocks
+    between them short. In segments 8 to 11, block 6 or 7 is the only long
+    block and block 0 holds 56 to 63 bits."""
+    targets = []
+    for segment in range(8):
+        # Block 0's excess must outlast the overflow reader's buffer, so that
+        # the reader still fetches it when the first short areas take overflow bits
+        targets.append({0: (model.AREA_BITS + SPILL_GAP_READER_BITS + 1, model.AREA_BITS + 96 + 40 * segment),
+                        19 - segment % 2: (model.AREA_BITS + 1, model.AREA_BITS + 40 + 16 * segment)})
+    for segment in range(4):
+        targets.append({0: SPILL_GAP_START_BITS,
+                        6 + segment % 2: (model.AREA_BITS + 1, model.AREA_BITS + 100 + 60 * segment)})
+    return targets
+
+
+def gap_draws(targets, patterns):
+    """Unit noise of each noisy block under its draw, as (segment, block, samples)."""
+    draws = []
+    noisy = [(segment, block) for segment, blocks in enumerate(targets) for block in blocks]
+    for (segment, block), pattern in zip(noisy, patterns):
+        part, first, end = SPILL_GAP_COLUMNS[block % 5]
+        rng = np.random.default_rng([SPILL_SEED, SPILL_BANDS, segment, block, pattern])
+        draws.append((segment, block, rng.uniform(-1.0, 1.0, (SPILL_GAP_LINES, end - first))))
+    return draws
+
+
+def gap_planes(draws, amplitudes):
+    """Luma, Cb and Cr of the gap band, flat but for each noisy block's draw
+    at its amplitude."""
+    planes = [np.zeros((SPILL_GAP_LINES, model.MACROBLOCKS * width), dtype=np.int64) for width in SPILL_WIDTHS]
+    for macroblock in range(model.MACROBLOCKS):
+        for part, width in enumerate(SPILL_WIDTHS):
+            columns = slice(width * macroblock, width * (macroblock + 1))
+            planes[part][:, columns] = 4 * (123 + (7 * macroblock + 3 * SPILL_BANDS) % 5)
+    for (segment, block, draw), amplitude in zip(draws, amplitudes):
+        part, first, end = SPILL_GAP_COLUMNS[block % 5]
+        start = SPILL_WIDTHS[part] * model.macroblock_of_segment(segment, block // 5)
+        planes[part][:, start + first:start + end] += np.rint(amplitude * draw).astype(np.int64)
+    return [np.clip(plane, 0x004, 0x3fb) for plane in planes]
+
+
+def gap_band(num_cand):
+    """A short band for the overflow reader's done. Segments 0 to 7 make the
+    reader step over a run of short blocks to a late long one while the areas
+    wait for overflow bits. In segments 8 to 11 the first area byte that takes
+    overflow bits waits for the cycle in which the last length word loads,
+    before the reader's first fetch."""
+    targets = gap_targets()
+    ranges = np.array([targets[segment][block] for segment, blocks in enumerate(targets) for block in blocks])
+    long_blocks = ranges[:, 0] > model.AREA_BITS
+    patterns = np.zeros(len(ranges), dtype=np.int64)
+    draws = gap_draws(targets, patterns)
+
+    def noisy_lengths(draws, amplitudes):
+        lengths = spill_lengths(gap_planes(draws, amplitudes), num_cand)[0]
+        return np.array([lengths[segment, block] for segment, block, _ in draws])
+
+    # Bisect the amplitude of every long block on its longest length
+    low = np.zeros(len(ranges))
+    high = np.where(long_blocks, SPILL_GAP_AMPLITUDE, 0.0)
+    for _ in range(16):
+        middle = (low + high) / 2
+        fits = noisy_lengths(draws, middle) <= ranges[:, 1]
+        low = np.where(fits, middle, low)
+        high = np.where(fits, high, middle)
+
+    # Scan the other noisy blocks over draws and amplitudes, since at these
+    # amplitudes the length jumps by several bits and not always upwards
+    found = long_blocks.copy()
+    amplitudes = low
+    for pattern in range(SPILL_GAP_START_DRAWS):
+        draws = gap_draws(targets, np.where(found, patterns, pattern))
+        for amplitude in np.arange(*SPILL_GAP_START_AMPLITUDE, SPILL_GAP_START_STEP):
+            lengths = noisy_lengths(draws, np.where(found, amplitudes, amplitude))
+            hit = ~found & (lengths >= ranges[:, 0]) & (lengths <= ranges[:, 1])
+            amplitudes = np.where(hit, amplitude, amplitudes)
+            patterns = np.where(hit, pattern, patterns)
+            found |= hit
+        print(f"spill: gap band draw {pattern}, {(found & ~long_blocks).sum()} of {(~long_blocks).sum()} "
+              f"short noisy blocks at {SPILL_GAP_START_BITS[0]} to {SPILL_GAP_START_BITS[1]} bits")
+        if found.all():
+            break
+
+    # Check each segment's profile
+    draws = gap_draws(targets, patterns)
+    planes = gap_planes(draws, amplitudes)
+    lengths = spill_lengths(planes, num_cand)[0]
+    flat = model.code_lengths(np.zeros(63, dtype=np.int64))
+    for segment, blocks in enumerate(targets):
+        quiet = np.delete(lengths[segment], list(blocks))
+        fits = all(shortest <= lengths[segment, block] <= longest for block, (shortest, longest) in blocks.items())
+        if not fits or (quiet != flat).any() or lengths[segment].sum() > model.BUDGET_BITS:
+            raise SystemExit(f"spill: gap band segment {segment} misses its profile, "
+                             f"lengths {' '.join(str(length) for length in lengths[segment])}")
+    print(f"spill: gap band of {SPILL_GAP_LINES} lines, totals {lengths.sum(axis=1).min()} "
+          f"to {lengths.sum(axis=1).max()} bits")
+    return planes
 
 
 def spill_stream(num_cand):
-    """One band of field F=1 whose every segment is exactly 3,600 bits at step 1,
-    ten long blocks and then fifteen short ones, so that the overflow stream
-    ends on the segment's last bit."""
+    """Field F=1 of two bands. Every segment of band 0 is exactly 3,600 bits at
+    step 1, ten long blocks and then fifteen short ones, so that the overflow
+    stream ends on the segment's last bit. Band 1 is the gap band."""
     layout = spill_layout()
     shape = (SPILL_BANDS, model.SEGMENTS)
     amplitudes = np.zeros(shape)
@@ -326,7 +440,7 @@ def spill_stream(num_cand):
         chosen = spill_map(layout, patterns == pattern)
         for part, draw in enumerate(spill_units(layout, pattern)):
             units[part] = np.where(chosen[part], draw, units[part])
-    planes = spill_planes(layout, units, amplitudes)
+    planes = [np.concatenate(parts) for parts in zip(spill_planes(layout, units, amplitudes), gap_band(num_cand))]
     stream = Stream()
     stream.add_field(1, [interleave(*(plane[row] for plane in planes)) for row in range(len(planes[0]))])
     return stream
@@ -400,7 +514,8 @@ CASES = {
     "rate": (rate_stream, 0, 1,
              "F=0 of 16 lines, each segment's noise puts one candidate's total just under or over the budget"),
     "spill": (spill_stream, 1, 1,
-              "F=1 of 8 flat lines, noise in macroblocks 0 and 1 makes each segment exactly 3,600 bits at step 1"),
+              "F=1 of 8 flat lines, noise in macroblocks 0 and 1 makes each segment exactly 3,600 bits at step 1, "
+              "then a band of 3 flat lines with a few noisy blocks for the overflow reader's done"),
 }
 
 

@@ -350,6 +350,7 @@ module venc_tb;
         video.load("tests/cases/spill/video.hex", 1'b1);
         monitor.load("tests/cases/spill/expected.hex", 1'b1);
         spill_lines = video.lines - rate_lines;
+        expect_value("spill sync blocks", monitor.expected_blocks - rate_blocks, 2 * BAND_BLOCKS);
         power_on();
 
         // Play the rate field, whole and exact
@@ -368,12 +369,12 @@ module venc_tb;
         expect_value("class_enable", r.class_enable, 1);
         expect_value("cfg_rejected", r.cfg_rejected, 0);
 
-        // Play the spill field, each segment 3,600 bits with the overflow stream ending on its last bit
+        // Play the spill field, band 0 of full segments and the short gap band
         video.play(rate_lines, spill_lines);
         monitor.wait_blocks(monitor.expected_blocks, 1.0e3 * (30.0 * spill_lines + 400.0), "spill");
-        check_arrival(rate_blocks, rate_blocks, monitor.expected_blocks - rate_blocks, 0, "spill");
+        check_arrival(rate_blocks, rate_blocks, 2 * BAND_BLOCKS, 0, "spill");
         check_status(monitor.expected_blocks / SEGMENT_BLOCKS, monitor.expected_blocks - 1, 1'b0, 1'b1);
-        expect_value("sync_blocks", ring.last_read.sync_blocks, monitor.expected_blocks % 65536);
+        expect_value("sync_blocks", ring.last_read.sync_blocks, rate_blocks + 2 * BAND_BLOCKS);
         check_idle_after(monitor.expected_blocks, "rate");
     endtask
 
