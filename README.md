@@ -18,6 +18,15 @@ the output FIFO on the east edge.
 
 ## Status
 
+The RTL after release 1.0 mends three faults (doc/design_review.rst, rows
+P1 to P3): a release of core_reset now ends a BIST run, the packer's ring
+node captures while cfg_busy is set, and the formatter's overflow reader is
+done in time at the end of a full 3,600-bit segment. The bench has a test
+for each, which fails on the released RTL. The layout of the mended RTL
+(run s11, from synthesis) is not signed off yet, so the table below and the
+rest of this section still describe release 1.0 (commit 11af50b), whose
+RTL lacks the three mends.
+
 Release 1.0 is declared (doc/release_notes.rst). The design is **not
 signed off**. The run of record is run s10: `make signoff` with the flow of
 commit 57f2242 (RTL of commit c3354bc, frozen there), records in
