@@ -3,7 +3,8 @@
 // The kit's behaviour, plus one stuck cell that a plusarg names for a
 // wrapper instance: +stuck_bs_a3=ADDRESS:BIT:VALUE. The cell sticks from
 // the second rising edge of A_BIST_EN on, so the first BIST run is clean and
-// the second must report this macro.
+// the second must report this macro. The port also checks that MEN stays
+// low around each edge of A_BIST_EN.
 module RM_IHPSG13_1P_512x64_c2_bm_bist (
     input  logic        A_CLK,
     input  logic        A_MEN,
@@ -43,12 +44,28 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     string       spec;
     int          last;
     int          first;
+    int          clock_edges;
+    logic        enable_last;
+    real         edge_at;
+    real         switch_at;
+    real         pending_at;
+    bit [3:0]    busy;
+    bit          pending;
+    bit          rose;
 
     // Find this macro's fault, if the run names one. The scope name comes
     // from the module itself, so the initial block declares nothing.
     initial begin
         bist_edges = 0;
         stuck_named = 0;
+        clock_edges = 0;
+        enable_last = 1'b0;
+        edge_at = 0.0;
+        switch_at = 0.0;
+        pending_at = 0.0;
+        busy = '0;
+        pending = 0;
+        rose = 0;
         path = $sformatf("%m");
         last = path.len() - 1;
         while (last > 0 && path[last] != ".")
@@ -94,5 +111,29 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     end
 
     assign A_DOUT = read_data;
+
+    // Note the time of each A_BIST_EN change. Verilator runs a block with a
+    // plain list only when a value that it reads changes, hence both edges.
+    always @(posedge A_BIST_EN or negedge A_BIST_EN)
+        switch_at = $realtime;
+
+    // Check MEN around each A_BIST_EN change. A_MEN and A_BIST_MEN, taken
+    // as a flip-flop takes them, must be low at the A_CLK edge of the change,
+    // at the edge before it and at the two after it. Only a change in the
+    // time step of an edge is judged, because rst_n drops both between edges,
+    // and only from the second edge on. An unknown A_BIST_EN makes no change,
+    // and an unknown MEN is not low.
+    always @(posedge A_CLK) begin
+        busy = {busy[2:0], A_MEN !== 1'b0 || A_BIST_MEN !== 1'b0};
+        if (pending && busy != 4'b0000)
+            $error("A_MEN or A_BIST_MEN high at the A_CLK edges around the A_BIST_EN %s at %0.3f ns (edges %b, oldest first)",
+                   rose ? "rise" : "fall", pending_at, busy);
+        pending = clock_edges >= 2 && (A_BIST_EN ^ enable_last) === 1'b1 && switch_at == edge_at;
+        rose = A_BIST_EN;
+        pending_at = edge_at;
+        enable_last = A_BIST_EN;
+        edge_at = $realtime;
+        clock_edges++;
+    end
 
 endmodule

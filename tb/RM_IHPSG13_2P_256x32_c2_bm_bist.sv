@@ -3,7 +3,8 @@
 // The kit's behaviour, plus one stuck cell that a plusarg names for the
 // wrapper instance: +stuck_ofifo=ADDRESS:BIT:VALUE. The cell sticks from the
 // second rising edge of A_BIST_EN on, so the first BIST run is clean and the
-// second must report both ports.
+// second must report both ports. Each port also checks that MEN stays low
+// around each edge of its BIST_EN.
 module RM_IHPSG13_2P_256x32_c2_bm_bist (
     input  logic        A_CLK,
     input  logic        A_MEN,
@@ -68,12 +69,44 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     string       spec;
     int          last;
     int          first;
+    int          clock_edges_a;
+    logic        enable_last_a;
+    real         edge_at_a;
+    real         switch_at_a;
+    real         pending_at_a;
+    bit [3:0]    busy_a;
+    bit          pending_a;
+    bit          rose_a;
+    int          clock_edges_b;
+    logic        enable_last_b;
+    real         edge_at_b;
+    real         switch_at_b;
+    real         pending_at_b;
+    bit [3:0]    busy_b;
+    bit          pending_b;
+    bit          rose_b;
 
     // Find this macro's fault, if the run names one. The scope name comes
     // from the module itself, so the initial block declares nothing.
     initial begin
         bist_edges = 0;
         stuck_named = 0;
+        clock_edges_a = 0;
+        enable_last_a = 1'b0;
+        edge_at_a = 0.0;
+        switch_at_a = 0.0;
+        pending_at_a = 0.0;
+        busy_a = '0;
+        pending_a = 0;
+        rose_a = 0;
+        clock_edges_b = 0;
+        enable_last_b = 1'b0;
+        edge_at_b = 0.0;
+        switch_at_b = 0.0;
+        pending_at_b = 0.0;
+        busy_b = '0;
+        pending_b = 0;
+        rose_b = 0;
         path = $sformatf("%m");
         last = path.len() - 1;
         while (last > 0 && path[last] != ".")
@@ -137,5 +170,46 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
 
     assign A_DOUT = read_a;
     assign B_DOUT = read_b;
+
+    // Note the time of each BIST_EN change. Verilator runs a block with a
+    // plain list only when a value that it reads changes, hence both edges.
+    always @(posedge A_BIST_EN or negedge A_BIST_EN)
+        switch_at_a = $realtime;
+
+    always @(posedge B_BIST_EN or negedge B_BIST_EN)
+        switch_at_b = $realtime;
+
+    // Port A: check MEN around each A_BIST_EN change. A_MEN and A_BIST_MEN,
+    // taken as a flip-flop takes them, must be low at the A_CLK edge of the
+    // change, at the edge before it and at the two after it. Only a change in
+    // the time step of an edge is judged, because rst_n drops both between
+    // edges, and only from the second edge on. An unknown A_BIST_EN makes no
+    // change, and an unknown MEN is not low.
+    always @(posedge A_CLK) begin
+        busy_a = {busy_a[2:0], A_MEN !== 1'b0 || A_BIST_MEN !== 1'b0};
+        if (pending_a && busy_a != 4'b0000)
+            $error("A_MEN or A_BIST_MEN high at the A_CLK edges around the A_BIST_EN %s at %0.3f ns (edges %b, oldest first)",
+                   rose_a ? "rise" : "fall", pending_at_a, busy_a);
+        pending_a = clock_edges_a >= 2 && (A_BIST_EN ^ enable_last_a) === 1'b1 && switch_at_a == edge_at_a;
+        rose_a = A_BIST_EN;
+        pending_at_a = edge_at_a;
+        enable_last_a = A_BIST_EN;
+        edge_at_a = $realtime;
+        clock_edges_a++;
+    end
+
+    // Port B: the same on B_CLK
+    always @(posedge B_CLK) begin
+        busy_b = {busy_b[2:0], B_MEN !== 1'b0 || B_BIST_MEN !== 1'b0};
+        if (pending_b && busy_b != 4'b0000)
+            $error("B_MEN or B_BIST_MEN high at the B_CLK edges around the B_BIST_EN %s at %0.3f ns (edges %b, oldest first)",
+                   rose_b ? "rise" : "fall", pending_at_b, busy_b);
+        pending_b = clock_edges_b >= 2 && (B_BIST_EN ^ enable_last_b) === 1'b1 && switch_at_b == edge_at_b;
+        rose_b = B_BIST_EN;
+        pending_at_b = edge_at_b;
+        enable_last_b = B_BIST_EN;
+        edge_at_b = $realtime;
+        clock_edges_b++;
+    end
 
 endmodule
