@@ -251,6 +251,8 @@ carries the other read-write fields as last read.
 
 A bist_start while BIST runs is ignored. refused is sticky until rst_n.
 Clearing core_reset before done is 1 ends the run, and done then stays 0.
+Release 1.0 lacks this mend and keeps the macros on their BIST ports until
+the run ends (:doc:`release_notes`), so with it hold core_reset until done.
 After BIST the macros hold march data, which is why BIST ends into the core
 reset that you still hold. The result of this procedure on the final
 netlist, with stuck cells in three macros, is in :doc:`results`.

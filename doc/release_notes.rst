@@ -1,6 +1,26 @@
 Release notes
 =============
 
+After version 1.0
+-----------------
+
+The RTL after release 1.0 (commit aca250f) mends three faults that release
+1.0 has. You see them at the chip's ports as follows:
+
+- A release of core_reset during a BIST run did not stop it, so a field that
+  followed at once was encoded from march data. The run now ends, and done
+  reads 0.
+- A ring read while cfg_busy was set gave back in R[63:40] the bits of the
+  frame before. overrun now shows its status, and segments and last_step
+  read 0 while cfg_busy is set.
+- A legal segment of exactly 3,600 bits whose overflow stream fills its last
+  areas fired an assertion of the formatter in simulation. The bytes on the
+  bus were right. The assertion now holds.
+
+These changes are not laid out and signed off yet, so the GDS and views of
+release 1.0 do not contain them. The next release will, once a whole
+sign-off run of the mended RTL is recorded.
+
 Version 1.0
 -----------
 

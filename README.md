@@ -63,6 +63,12 @@ doc/integration.rst.
 
 ## Open
 
+- **Layout of the mended RTL (run s11).** `make handoff THREADS=7` in a
+  clean clone of commit aca250f, from synthesis, had passed the second
+  timing ECO pass (5_6_eco) with setup met and +0.050 ns of hold on the
+  pass's own extraction when this status was written, and was not finished.
+  The release of the mends waits for it and for its sign-off
+  (runs/run_s11.rst).
 - **routing: top_layer (tool).** Sign-off counts the 48 port pins, which are
   the bond pads on TopMetal2, as nets above Metal5. Its own help says that
   ports count too, so no chip with a pad ring on TopMetal2 can pass the item.
@@ -74,10 +80,22 @@ doc/integration.rst.
 Known weaknesses, each written down where it is measured:
 
 - The reset sweeps leave out the pairs that no ring-driven reset can reach and
-  all three resets across the end of BIST (tb/README.rst, Reset sweeps). The
-  bench uses 38 of its 40 seconds.
-- Seven mutants survive, within sign-off's bars (27 of 30 and 16 of 20
-  caught).
+  all three resets across the end of BIST (tb/README.rst, Reset sweeps).
+- The bench's runs took 67 to 86 s together on a machine shared with a
+  layout run, over the 40 s that sign-off aims at (tb/README.rst, Running).
+- Five mutants survive, within sign-off's bars (27 of 30 and 18 of 20 caught
+  on commit fc10ecc). One of them (110, bit 4 of the formatter's long_last
+  stuck at 1) only makes the overflow reader's done later, which shows at the
+  ports as idle cycles alone; the assertion that sees it is left out of
+  mutant runs. The gap band that catches mutant 96 depends on a narrow window
+  of fetch timing (tb/README.rst, rate run).
+- The bench cuts a BIST run short at one point in each part of the march. A
+  release of core_reset within the two cycles of STATE_PRE in u_mbist or
+  u_mbist_b cannot be made from the ring, and those branches are not
+  covered.
+- The SRAM models' check of MEN around each BIST_EN edge judges only
+  registered changes, so a delayed netlist simulation checks nothing there
+  (tb/README.rst, SRAM models).
 - The output pads drive the 10 pF board load above their Liberty's
   capacitance limit (signoff/venc_chip.toml, `[[timing.macro_pin]]`).
 - core_clk insertion spreads 1.78 ns at the slow corner, an accident of two
