@@ -118,7 +118,8 @@ It checks the reference model and its generated cases, runs
 `signoff run signoff/venc_chip.toml --only lock,design,bench,coverage,mutants`,
 then the flow through placement with its checks and `signoff run --early`,
 and the scan shift and reset simulations on the placed netlist. It passed
-on commit 11af50b in a clean clone with an empty HOME in 20 minutes.
+on commit fc10ecc in a clean clone with an empty HOME, at 7 threads beside a
+layout run of 7 more, in 39 minutes.
 
 | Target | What it does |
 |---|---|
