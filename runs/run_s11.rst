@@ -1,0 +1,54 @@
+Run s11
+=======
+
+Run s11 lays out the RTL of commit aca250f, which mends the three faults of
+rows P1 to P3 in the design review (BIST stopped by a release of
+core_reset, the packer's ring node captured while cfg_busy is set, the
+overflow reader done in time). The flow is commit 57f2242's, with two
+comments corrected in flow/cts.tcl and flow/droute.tcl. ``make handoff
+THREADS=7`` started at 19:01 UTC on 27 December 2026 in a clean clone of
+commit aca250f, with an empty build folder under /var/cache, from
+synthesis. It had not finished when this record was written, so the run
+has no sign-off yet.
+
+Stages
+------
+
+Timing is the stage's own report at the slow corner (setup, func mode) and
+the fast corner (hold), on estimated wires up to global routing and on the
+extraction of the stage's input from the first ECO pass on. Times are wall
+clock at 7 threads, on a machine shared with bench and CI runs.
+
+==============  ==========  ================  ===============  =========================================
+Stage           Time        Setup (ns)        Hold (ns)        Notes
+==============  ==========  ================  ===============  =========================================
+1_synth         55 s        not timed         not timed        33,760 logic cells (+2.3% on 33,000)
+2_floorplan     19 s        not timed         not timed        die 3,092.04 um, core 2,328.48 um square
+3_place         232 s       -0.001            not run          estimated wires, ideal clocks
+4_cts           138 s       0.000             +0.044
+5_1, 5_2        1,041 s     -0.659            -0.157           after repair on the global route, 0 overflow
+5_3_droute      2,189 s     not timed         not timed        0 routing markers
+5_4_eco         80 s        -0.128 (2 ends)   +0.022           repair on 5_3's extraction
+5_5_reroute     3,500 s     not timed         not timed        0 routing markers
+5_6_eco         5,000 s     +0.112            +0.050           repair on 5_5's extraction, 0 markers
+==============  ==========  ================  ===============  =========================================
+
+Synthesis gives 179 more logic cells than run s10 (33,581), from the abort
+state of u_mbist and u_mbist_b, the AND of the snapshot with cfg_busy and
+the formatter's long_last and long_any. The die is run s10's. The scan
+chains at placement hold 2,275, 2,275, 2,274, 471 and 891 flops (run s10:
+2,276, 2,276, 2,276, 471 and 885).
+
+The first report of the second ECO pass shows a slew of 5.42 ns at the
+input of u_mbist's ring node for fail[9] (sg13g2_a22oi_1 ``_38122_`` into
+sg13g2_inv_1 ``_38123_``, limit 2.51 ns). The third pass buffers the slew
+misses of the extracted wires, and whether it clears this one has not been
+seen yet.
+
+What was not run
+----------------
+
+The ECO passes from 5_7_eco on, the trunk stage, the final database, the
+GDS, the hand-off views, sign-off and the project's own checks on the final
+database. The bench, coverage and mutants on the mended RTL ran in CI
+(commit fc10ecc) and passed.
