@@ -137,7 +137,7 @@ reason = "configuration shadow, held while the update toggle is unanswered and l
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_packer.node_capture"]
+from = ["u_core.u_packer.snap_segments", "u_core.u_packer.snap_step"]
 reason = "counter snapshot, changed only at a hand-over and passed to the ring node only while cfg_busy, which waits for the synchronized acknowledge, is low (0 while it is set)"
 
 [[crossing]]
