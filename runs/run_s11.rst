@@ -45,6 +45,19 @@ sg13g2_inv_1 ``_38123_``, limit 2.51 ns). The third pass buffers the slew
 misses of the extracted wires, and whether it clears this one has not been
 seen yet.
 
+Checks ahead of the final database
+----------------------------------
+
+With the placed database (3_place.odb) standing in for 6_final.odb and
+1_synth.v as the synthesized netlist, ``signoff run --only
+size,structure,crossings,equiv,rtl`` passed 2 of 2, 6 of 6, 16 of 16, 6 of 6
+and 6 of 6 items. Before commit 8485e64 the crossings item failed 12 of 16
+there, since the packer's snapshot crossing named the net node_capture,
+which synthesis no longer keeps once the capture is ANDed with !cfg_busy.
+Sign-off's gatesim on 1_synth.v, with the SRAM models' check of MEN around
+BIST_EN, passed its 12 runs from each of three random starts and from all
+ones (commit a44bc62's models).
+
 What was not run
 ----------------
 
