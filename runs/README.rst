@@ -53,7 +53,7 @@ rebuild_s9             12        signoff    +0.172       0.000     +0.029    0  
 rebuild2_s9            12        signoff    +0.172       0.000     +0.029    0         0       1,025,111       signoff_rebuild2_s9/summary.txt
 run_s10                12        signoff    +0.265       0.000     +0.024    0         0       1,025,877       signoff_s10/summary.txt
 release_1.0            12        signoff    +0.265       0.000     +0.024    0         0       1,025,877       release_1.0.rst
-run_s11                12        5_6_eco    +0.112       0.000     +0.050    0         0       not read        run_s11.rst
+run_s11                12        5_7_eco    +0.101       0.000     +0.050    0         0       not read        run_s11.rst
 =====================  ========  =========  ===========  ========  ========  ========  ======  ==============  ====================
 
 Notes on the rows:
@@ -127,8 +127,8 @@ Notes on the rows:
   empty build folder, from synthesis; the same verdict, figures and
   databases as run s10 (release_1.0.rst).
 - run_s11: the mended RTL of commit aca250f from synthesis, not finished
-  when its record was written. Its figures are the second ECO pass's own
-  repair report on its extraction.
+  when its record was written. Its figures are stage 5_7_eco's own repair
+  report on its extraction.
 - rebuild, rebuild_s5, rebuild2_s5, rebuild_s9, rebuild2_s9: runs z, s5
   and s9 made again in clean clones (below).
 

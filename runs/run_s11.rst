@@ -31,6 +31,7 @@ Stage           Time        Setup (ns)        Hold (ns)        Notes
 5_4_eco         80 s        -0.128 (2 ends)   +0.022           repair on 5_3's extraction
 5_5_reroute     3,500 s     not timed         not timed        0 routing markers
 5_6_eco         5,000 s     +0.112            +0.050           repair on 5_5's extraction, 0 markers
+5_7_eco         3,391 s     +0.101            +0.050           repair on 5_6's extraction, 0 markers
 ==============  ==========  ================  ===============  =========================================
 
 Synthesis gives 179 more logic cells than run s10 (33,581), from the abort
@@ -39,11 +40,11 @@ the formatter's long_last and long_any. The die is run s10's. The scan
 chains at placement hold 2,275, 2,275, 2,274, 471 and 891 flops (run s10:
 2,276, 2,276, 2,276, 471 and 885).
 
-The first report of the second ECO pass shows a slew of 5.42 ns at the
-input of u_mbist's ring node for fail[9] (sg13g2_a22oi_1 ``_38122_`` into
-sg13g2_inv_1 ``_38123_``, limit 2.51 ns). The third pass buffers the slew
-misses of the extracted wires, and whether it clears this one has not been
-seen yet.
+The reports of stages 5_6_eco and 5_7_eco show a slew of 5.42 and 5.36 ns
+at the input of u_mbist's ring node for fail[9] (sg13g2_a22oi_1
+``_38122_`` into sg13g2_inv_1 ``_38123_``, limit 2.51 ns). The third routed
+pass (5_8_eco) buffers the slew misses of the extracted wires, and whether
+it clears this one has not been seen yet.
 
 Checks ahead of the final database
 ----------------------------------
@@ -61,7 +62,7 @@ ones (commit a44bc62's models).
 What was not run
 ----------------
 
-The ECO passes from 5_7_eco on, the trunk stage, the final database, the
+The ECO passes from 5_8_eco on, the trunk stage, the final database, the
 GDS, the hand-off views, sign-off and the project's own checks on the final
 database. The bench, coverage and mutants on the mended RTL ran in CI
 (commit fc10ecc) and passed.
