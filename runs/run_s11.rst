@@ -42,9 +42,15 @@ chains at placement hold 2,275, 2,275, 2,274, 471 and 891 flops (run s10:
 
 The reports of stages 5_6_eco and 5_7_eco show a slew of 5.42 and 5.36 ns
 at the input of u_mbist's ring node for fail[9] (sg13g2_a22oi_1
-``_38122_`` into sg13g2_inv_1 ``_38123_``, limit 2.51 ns). The third routed
-pass (5_8_eco) buffers the slew misses of the extracted wires, and whether
-it clears this one has not been seen yet.
+``_38122_`` into sg13g2_inv_1 ``_38123_``, limit 2.51 ns). The driver sits at
+(1653.6, 1735.0) um above the band store's row 4 of column B, and the
+inverter, beside the ring flop node_data[9] it feeds, at (1624.3, 1470.4)
+um below it, so the wire runs round the macro. In stage 5_8_eco the third
+routed pass put a buffer (eco5_8_elbuf_110881) at the far end, and its
+report still gives 5.40 ns at the driver, since the long wire stays on the
+sg13g2_a22oi_1. The placer split u_mbist's ring node across that row,
+which run s10's placement did not do for this bit. Unless the last pass
+mends it, sign-off's electrical item will fail on it.
 
 Checks ahead of the final database
 ----------------------------------
