@@ -48,9 +48,9 @@ inverter, beside the ring flop node_data[9] it feeds, at (1624.3, 1470.4)
 um below it, so the wire runs round the macro. In stage 5_8_eco the third
 routed pass put a buffer (eco5_8_elbuf_110881) at the far end, and its
 report still gives 5.40 ns at the driver, since the long wire stays on the
-sg13g2_a22oi_1. The placer split u_mbist's ring node across that row,
-which run s10's placement did not do for this bit. Unless the last pass
-mends it, sign-off's electrical item will fail on it.
+sg13g2_a22oi_1. Run s10's sign-off passed its electrical item, so this
+net was within its limit there (its placement was not compared). Unless a
+later pass mends it, sign-off's electrical item will fail on it.
 
 Checks ahead of the final database
 ----------------------------------
