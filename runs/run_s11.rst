@@ -8,8 +8,11 @@ overflow reader done in time). The flow is commit 57f2242's, with two
 comments corrected in flow/cts.tcl and flow/droute.tcl. ``make handoff
 THREADS=7`` started at 19:01 UTC on 27 December 2026 in a clean clone of
 commit aca250f, with an empty build folder under /var/cache, from
-synthesis. It had not finished when this record was written, so the run
-has no sign-off yet.
+synthesis. It was stopped at 00:38 UTC on 28 December in stage 5_8_eco,
+halfway through that stage's detailed route, which wrote no output. Its
+build folder therefore ends at 5_7_eco.odb and 5_7_eco_slow.spef, from
+which ``make handoff THREADS=7`` in the same clone goes on. The run has no
+sign-off yet.
 
 Stages
 ------

@@ -66,8 +66,7 @@ doc/integration.rst.
 - **Layout of the mended RTL (run s11).** `make handoff THREADS=7` in a
   clean clone of commit aca250f, from synthesis, had finished stage
   5_7_eco with setup +0.101 ns and hold +0.050 ns on the stage's own
-  extraction and no routing marker when this status was written, and was
-  not finished.
+  extraction and no routing marker, and was then stopped in stage 5_8_eco.
   The release of the mends waits for it and for its sign-off
   (runs/run_s11.rst).
 - **routing: top_layer (tool).** Sign-off counts the 48 port pins, which are
