@@ -9,10 +9,9 @@ comments corrected in flow/cts.tcl and flow/droute.tcl. ``make handoff
 THREADS=7`` started at 19:01 UTC on 27 December 2026 in a clean clone of
 commit aca250f, with an empty build folder under /var/cache, from
 synthesis. It was stopped at 00:38 UTC on 28 December in stage 5_8_eco,
-halfway through that stage's detailed route, which wrote no output. Its
-build folder therefore ends at 5_7_eco.odb and 5_7_eco_slow.spef, from
-which ``make handoff THREADS=7`` in the same clone goes on. The run has no
-sign-off yet.
+halfway through that stage's detailed route, which wrote no output, so the
+build folder ended at 5_7_eco.odb and 5_7_eco_slow.spef. ``make handoff
+THREADS=7`` in the same clone went on from stage 5_8_eco at 01:20 UTC.
 
 Stages
 ------
@@ -35,6 +34,7 @@ Stage           Time        Setup (ns)        Hold (ns)        Notes
 5_5_reroute     3,500 s     not timed         not timed        0 routing markers
 5_6_eco         5,000 s     +0.112            +0.050           repair on 5_5's extraction, 0 markers
 5_7_eco         3,391 s     +0.101            +0.050           repair on 5_6's extraction, 0 markers
+5_8_eco         4,606 s     +0.203            +0.050           repair on 5_7's extraction, 0 markers
 ==============  ==========  ================  ===============  =========================================
 
 Synthesis gives 179 more logic cells than run s10 (33,581), from the abort
@@ -48,12 +48,17 @@ at the input of u_mbist's ring node for fail[9] (sg13g2_a22oi_1
 ``_38122_`` into sg13g2_inv_1 ``_38123_``, limit 2.51 ns). The driver sits at
 (1653.6, 1735.0) um above the band store's row 4 of column B, and the
 inverter, beside the ring flop node_data[9] it feeds, at (1624.3, 1470.4)
-um below it, so the wire runs round the macro. In stage 5_8_eco the third
-routed pass put a buffer (eco5_8_elbuf_110881) at the far end, and its
-report still gives 5.40 ns at the driver, since the long wire stays on the
-sg13g2_a22oi_1. Run s10's sign-off passed its electrical item, so this
-net was within its limit there (its placement was not compared). Unless a
-later pass mends it, sign-off's electrical item will fail on it.
+um below it, so the wire runs round the macro. Stage 5_8_eco, whose
+electrical pass buffers each driver over its limit, put an sg13g2_buf_8
+(eco5_8_elbuf_110881) beside the driver. The stage's report after the
+repair still gives 5.40 ns at the driver and at the new buffer's input,
+since it times the changed nets on the extraction made before the change;
+this record's first version read that report as the miss remaining. On
+5_8_eco's own extraction (reports/5_9_eco_before.txt) the only slew misses
+left are those of the 15 output pads' pins, which [[timing.macro_pin]]
+covers. The same report gives one fanout miss, 13 loads on
+eco5_8_elbuf_610886, a buffer that 5_8_eco put after a driver; 5_9_eco's
+repair_design mended it (reports/5_9_eco_repaired.txt).
 
 Checks ahead of the final database
 ----------------------------------

@@ -64,11 +64,10 @@ doc/integration.rst.
 ## Open
 
 - **Layout of the mended RTL (run s11).** `make handoff THREADS=7` in a
-  clean clone of commit aca250f, from synthesis, had finished stage
-  5_7_eco with setup +0.101 ns and hold +0.050 ns on the stage's own
-  extraction and no routing marker, and was then stopped in stage 5_8_eco.
-  The release of the mends waits for it and for its sign-off
-  (runs/run_s11.rst).
+  clean clone of commit aca250f, from synthesis, has finished stage
+  5_8_eco with no routing marker, and on that stage's extraction the
+  only slew misses are the output pads' pins. The release of the mends
+  waits for the rest of the run and for its sign-off (runs/run_s11.rst).
 - **routing: top_layer (tool).** Sign-off counts the 48 port pins, which are
   the bond pads on TopMetal2, as nets above Metal5. Its own help says that
   ports count too, so no chip with a pad ring on TopMetal2 can pass the item.
@@ -118,8 +117,8 @@ It checks the reference model and its generated cases, runs
 `signoff run signoff/venc_chip.toml --only lock,design,bench,coverage,mutants`,
 then the flow through placement with its checks and `signoff run --early`,
 and the scan shift and reset simulations on the placed netlist. It passed
-on commit fc10ecc in a clean clone with an empty HOME, at 7 threads beside a
-layout run of 7 more, in 39 minutes.
+on commit 7fb7207 in a clean clone with an empty HOME, at 7 threads beside a
+layout run of 7 more, in 42 minutes.
 
 | Target | What it does |
 |---|---|
