@@ -53,7 +53,7 @@ rebuild_s9             12        signoff    +0.172       0.000     +0.029    0  
 rebuild2_s9            12        signoff    +0.172       0.000     +0.029    0         0       1,025,111       signoff_rebuild2_s9/summary.txt
 run_s10                12        signoff    +0.265       0.000     +0.024    0         0       1,025,877       signoff_s10/summary.txt
 release_1.0            12        signoff    +0.265       0.000     +0.024    0         0       1,025,877       release_1.0.rst
-run_s11                12        5_7_eco    +0.101       0.000     +0.050    0         0       not read        run_s11.rst
+run_s11                12        signoff    +0.170       0.000     +0.041    0         0       1,026,457       signoff_s11/summary.txt
 =====================  ========  =========  ===========  ========  ========  ========  ======  ==============  ====================
 
 Notes on the rows:
@@ -126,17 +126,25 @@ Notes on the rows:
 - release_1.0: make signoff in a clean clone of commit 11af50b with an
   empty build folder, from synthesis; the same verdict, figures and
   databases as run s10 (release_1.0.rst).
-- run_s11: the mended RTL of commit aca250f from synthesis, not finished
-  when its record was written. Its figures are stage 5_7_eco's own repair
-  report on its extraction.
+- run_s11: the mended RTL of commit aca250f from synthesis in a clean
+  clone, signed off from commit 75bf01e (run_s11.rst). It is the run of
+  record and release 1.1's run.
 - rebuild, rebuild_s5, rebuild2_s5, rebuild_s9, rebuild2_s9: runs z, s5
   and s9 made again in clean clones (below).
 
 Run of record and its rebuilds
 ------------------------------
 
-Run s10 is the run of record (runs/signoff_s10, route.rst). It is run
-s9 with a new step in the last ECO pass. ``make signoff`` (7 threads) ran
+Run s11 is the run of record (runs/signoff_s11, run_s11.rst). It lays
+out the mended RTL of commit aca250f with run s10's flow: ``make handoff
+THREADS=7`` in a clean clone of that commit with an empty build folder,
+from synthesis, then ``make signoff THREADS=10`` with ``--record`` from
+the project's checkout at commit 75bf01e on the same build folder. Its
+sign-off passed 29 items and the lock item, and wrote runs/signoff.csv
+from run s11 (the record item was therefore not compared).
+
+Run s10 was the run of record of release 1.0 (runs/signoff_s10,
+route.rst). It is run s9 with a new step in the last ECO pass. ``make signoff`` (7 threads) ran
 in a clean clone of commit 57f2242 whose build folder held run s9's
 databases up to 5_9_eco.odb, marked current with ``make -t``, and made
 everything from the last pass on. Its sign-off passed 29 items, the record
