@@ -189,8 +189,9 @@ and spacing. Global routing works without the rule, which otherwise stops
 its incremental routing during repair, and the detailed routing stage puts it
 back before it routes. The SRAMs take their clock from the macro branch of
 each tree, driven by an sg13g2_buf_16 because their clock pins allow only
-0.38 ns of slew. It reaches them ahead of their capture registers, as the
-read path needs.
+0.5952 ns of slew at the slow corner and 0.38 ns in the fast corner's -55 C
+view. It reaches them ahead of their capture registers, as the read path
+needs.
 
 Where the tree builder hangs SRAM clock pins on a net that also feeds clock
 gates or buffers, those pins lie on the trunk, and its last wire there
@@ -215,16 +216,16 @@ from its south end. A synchronizer's first stage is moved off the end of a
 chain. scan_out[i] is driven by an AND gate of the chain's last bit and
 scan_en.
 
-The lengths are those of run s10's final netlist.
+The lengths are those of run s11's final netlist.
 
 =====  ========  =============
 Chain  Clock     Flip-flops
 =====  ========  =============
-0      core_clk  2,276
-1      core_clk  2,276
-2      core_clk  2,276
+0      core_clk  2,275
+1      core_clk  2,275
+2      core_clk  2,274
 3      vid_clk   471
-4      sys_clk   885
+4      sys_clk   891
 =====  ========  =============
 
 Running the flow

@@ -200,23 +200,23 @@ Scan test
 Every flip-flop is on one of five chains. Each chain stays within one clock
 domain, so no lockup latch is needed, and the shift simulation of the final
 netlist runs the three clocks in phase. The lengths below are those of run
-s10's final netlist.
+s11's final netlist.
 
 =====  ========  ===========  ============  ==========
 Chain  Clock     Input        Output        Flip-flops
 =====  ========  ===========  ============  ==========
-0      core_clk  scan_in[0]   scan_out[0]   2,276
-1      core_clk  scan_in[1]   scan_out[1]   2,276
-2      core_clk  scan_in[2]   scan_out[2]   2,276
+0      core_clk  scan_in[0]   scan_out[0]   2,275
+1      core_clk  scan_in[1]   scan_out[1]   2,275
+2      core_clk  scan_in[2]   scan_out[2]   2,274
 3      vid_clk   scan_in[3]   scan_out[3]   471
-4      sys_clk   scan_in[4]   scan_out[4]   885
+4      sys_clk   scan_in[4]   scan_out[4]   891
 =====  ========  ===========  ============  ==========
 
 To shift, hold test_mode and scan_en at 1 and rst_n at 1, and run each clock
 at 20 MHz (50 ns) or slower from its own pin. Change scan_in no earlier than
 2.0 ns and no later than 20.0 ns after the rising edge of its chain's clock,
 and strobe scan_out from 30 ns after that edge until the next one. Loading
-the longest chains takes 2,276 shift cycles.
+the longest chains takes 2,275 shift cycles.
 
 To capture, keep test_mode at 1 and set scan_en to 0, with scan_in held
 low. The clocks may then run at their functional periods, at which the
@@ -292,7 +292,7 @@ pads on TopMetal2, as nets above Metal5, so it fails on all 48 signal ports.
 Its help text says that ports count, and no chip whose pad ring ends on
 TopMetal2 can pass it, so this is a fault of the command and not of the
 layout. ``checks/routing_layers.py`` (``make check-routing``) stands in for
-the item. It passes on run s10's final database, in which every signal and
+the item. It passes on run s11's final database, in which every signal and
 clock wire is on Metal1 to Metal5 and every port pin above Metal5 lies on a
 bond pad.
 
@@ -307,6 +307,6 @@ is not met at that load.
 The kit has no -40 C view of the SRAMs, so their view at 1.32 V and -55 C
 stands in at the fast corner (1.32 V, -40 C). Every figure at the fast
 corner that involves an SRAM is therefore an estimate. Among them are the
-worst hold slack of run s10 (+0.024 ns, ending on an SRAM address pin), the
+worst hold slack of run s11 (+0.041 ns, ending on an SRAM data pin), the
 fast corner's setup slack and insertion delays, and the timing model
 ``6_final_fast.lib``.

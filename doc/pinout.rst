@@ -16,9 +16,9 @@ ports are timed in the shift mode on the clock of their chain. rst_n is
 asynchronous, and test_mode and scan_en are static in function (both tied
 low). Signal directions and the meaning of each port are in :doc:`interface`.
 
-This document is generated from run s10's ``6_final.odb`` by
-``openroad -python -exit runs/tools/pinout.py s10 BUILD_DIR doc/pinout.rst CSV``,
-which also writes the table as ``runs/signoff_s10/pinout.csv``.
+This document is generated from run s11's ``6_final.odb`` by
+``openroad -python -exit runs/tools/pinout.py s11 BUILD_DIR doc/pinout.rst CSV``,
+which also writes the table as ``runs/signoff_s11/pinout.csv``.
 
 Supply pads
 -----------
