@@ -1,11 +1,12 @@
 Release notes
 =============
 
-After version 1.0
------------------
+Version 1.1
+-----------
 
-The RTL after release 1.0 (commit aca250f) mends three faults that release
-1.0 has. You see them at the chip's ports as follows:
+Release 1.1 hands over ``venc_chip`` with the RTL of commit aca250f, which
+mends three faults of release 1.0. You see them at the chip's ports as
+follows:
 
 - A release of core_reset during a BIST run did not stop it, so a field that
   followed at once was encoded from march data. The run now ends, and done
@@ -17,9 +18,47 @@ The RTL after release 1.0 (commit aca250f) mends three faults that release
   areas fired an assertion of the formatter in simulation. The bytes on the
   bus were right. The assertion now holds.
 
-These changes are not laid out and signed off yet, so the GDS and views of
-release 1.0 do not contain them. The next release will, once a whole
-sign-off run of the mended RTL is recorded.
+The bench has a test for each fault, which fails on the RTL of release 1.0
+(doc/design_review.rst, rows P1 to P3). The flow, constraints and floorplan
+are release 1.0's; the packer's crossing in signoff/venc_chip.toml names
+the snapshot registers, since synthesis no longer keeps the net it named.
+The die and pinout are release 1.0's. The hand-off views are made and read
+back as for release 1.0 (:doc:`integration`); the scan chains now hold
+2,275, 2,275, 2,274, 471 and 891 flip-flops.
+
+Release 1.1 is declared. Its design commit is 75bf01e, whose RTL, flow,
+checks, Makefile and design.json are those of commit aca250f. Its run of
+record is run s11: ``make handoff THREADS=7`` from synthesis in a clean
+clone of commit aca250f with an empty build folder, then ``make signoff``
+from commit 75bf01e on that build folder (``runs/run_s11.rst``,
+``runs/signoff_s11``, ``runs/signoff.csv``). No second clean-clone
+``make signoff`` of the design commit was run for this release.
+
+Sign-off gives ``SIGNOFF OPEN``: 29 items pass, none fails, and
+``routing`` is open on ``top_layer``, the same fault of the command as in
+release 1.0. Every check of the project's own in ``make signoff`` passes.
+
+=========================  =======================  =======================
+Item                       Run s11 (release 1.1)    Run s10 (release 1.0)
+=========================  =======================  =======================
+Setup, slow corner         +0.170 ns                +0.265 ns
+Recovery, capture mode     +0.378 ns                +0.331 ns
+Hold, fast corner          +0.041 ns (estimate)     +0.024 ns (estimate)
+Logic cells                33,760                   33,581
+Die                        3,092.04 um square       3,092.04 um square
+Power                      75.29 mW                 75.05 mW
+IR drop, worse rail        0.66% (VSS)              0.64% (VSS)
+Current density            58.5% of the LEF limit   39.5% of the LEF limit
+core_clk insertion         2.835 ns                 2.878 ns
+Scan chains                2,275 2,275 2,274 471    2,276 2,276 2,276 471
+                           891                      885
+=========================  =======================  =======================
+
+Current density passes with less margin than in release 1.0: its worst
+Metal1 points use 97.5% of the allowance (doc/results.rst, Current
+density). What stays open is listed under Version 1.0 below and in the
+README; the tool row was tried again in run s11 with signoff 1.6d and
+failed the same way.
 
 Version 1.0
 -----------

@@ -8,9 +8,9 @@ blocks on an 8-bit bus at 37.125 MHz. The chip, `venc_chip`, is one flat level
 in IHP SG13G2: an 80-pad ring, 13 SRAM macros and about 33,000 logic cells,
 with the core clock at 115 MHz at the slow corner.
 
-![venc_chip, run s10](runs/signoff_s10/layout.png)
+![venc_chip, run s11](runs/signoff_s11/layout.png)
 
-Run s10's routed chip before fill, drawn by runs/tools/layout_picture.py:
+Run s11's routed chip before fill, drawn by runs/tools/layout_picture.py:
 Metal2 blue, Metal3 green, Metal4 orange, Metal5 red, the TopMetal1 and
 TopMetal2 power grid hatched, macros and pads grey. The band store's ten
 macros fill the south-west, the coefficient buffers sit on the north edge and
@@ -18,72 +18,63 @@ the output FIFO on the east edge.
 
 ## Status
 
-The RTL after release 1.0 mends three faults (doc/design_review.rst, rows
-P1 to P3): a release of core_reset now ends a BIST run, the packer's ring
-node captures while cfg_busy is set, and the formatter's overflow reader is
-done in time at the end of a full 3,600-bit segment. The bench has a test
-for each, which fails on the released RTL. The layout of the mended RTL
-(run s11, from synthesis) is not signed off yet, so the table below and the
-rest of this section still describe release 1.0 (commit 11af50b), whose
-RTL lacks the three mends.
-
-Release 1.0 is declared (doc/release_notes.rst). The design is **not
-signed off**. The run of record is run s10: `make signoff` with the flow of
-commit 57f2242 (RTL of commit c3354bc, frozen there), records in
-runs/signoff_s10. Sign-off gives SIGNOFF OPEN: 29 items pass, none fails,
-and one is open on signoff/pending, a fault of the command (below). Every
-one of the project's own checks in `make signoff` passes. The release run,
-`make signoff` in a clean clone of commit 11af50b with an empty build
-folder, gave the same verdict, every figure but the simulation's run time,
-and the same databases and GDS (runs/release_1.0.rst). The results that
-the acceptance names (pinout, IR, current density, scan, BIST) are in
-doc/results.rst, and the hand-off views and how to use them in
-doc/integration.rst.
+Release 1.1 is declared (doc/release_notes.rst). It is release 1.0 with
+three RTL faults mended (doc/design_review.rst, rows P1 to P3): a release
+of core_reset now ends a BIST run, the packer's ring node captures while
+cfg_busy is set, and the formatter's overflow reader is done in time at
+the end of a full 3,600-bit segment. The design is **not signed off**.
+The run of record is run s11: `make handoff THREADS=7` from synthesis in a
+clean clone of commit aca250f with an empty build folder, then
+`make signoff` from commit 75bf01e on that build folder (the two commits
+have the same RTL, flow, checks, Makefile and design.json); records in
+runs/signoff_s11 and runs/run_s11.rst. Sign-off gives SIGNOFF OPEN: 29
+items pass, none fails, and one is open on signoff/pending, a fault of
+the command (below). Every one of the project's own checks in
+`make signoff` passes. The results that the acceptance names (pinout,
+IR, current density, scan, BIST) are in doc/results.rst, and the hand-off
+views and how to use them in doc/integration.rst. Release 1.0 (commit
+11af50b, run s10) stays buildable from its commit.
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
-| Logic cells | about 33,000, NUM_CAND 12 to 20 | 33,581 at NUM_CAND 12 (+1.8%), the smallest legal size | s10 | 57f2242 |
-| Setup, slow corner | no negative slack | +0.265 ns (func, capture and mbist), recovery +0.331 ns | s10 | 57f2242 |
-| Hold | no negative slack | +0.024 ns at the fast corner, an estimate on the SRAMs' -55 C view | s10 | 57f2242 |
-| Segment spacing | at most 1,700 core cycles | 1,652 in the workload run (goal) | s10 | 57f2242 |
-| Die | at most 9,680,000 um2 (goal) | 9,560,711 um2, 3,092.04 um square | s10 | 57f2242 |
-| Utilization | 53%, square core | 53.92%, core 2,328.48 um square (checks on the final database) | s10 | 57f2242 |
-| Insertion delay | 3.5 ns pad to flop | core_clk 2.878 ns, sys_clk 2.092 ns, vid_clk 1.873 ns at the slow corner | s10 | 57f2242 |
-| Core clock trunk | twice minimum width | 0 of 2,552 segments narrow, the pins of all 193 trunk nets joined | s10 | 57f2242 |
-| Routing | signals and clocks on Metal1 to Metal5, no DRC | no open, no marker; `make check-routing` passes; sign-off's top_layer open (below) | s10 | 57f2242 |
-| Antennas | none | none in sign-off, and no marker from a stricter copy of the kit's deck | s10 | 57f2242 |
-| DRC, LVS | kit deck with density, no waiver | both pass, GDS with seal ring and fill | s10 | 57f2242 |
-| Electrical | limits of the libraries | slew, capacitance and fanout pass in every mode and corner; clock slew 116 ps | s10 | 57f2242 |
-| IR drop | 2% per rail at 1.25 times the power | 0.64% on VSS at the workload's power against 1.6%, so 0.80% at 1.25 times (derived, drop scales with current) | s10 | 57f2242 |
-| Current density | under 60% of the LEF's DC limits at 1.25 times the power | worst 39.5% of the limit (65.8% of the 60% allowance), Metal1 of VSS | s10 | 57f2242 |
-| Scan | five chains, full scan | all five (2,276, 2,276, 2,276, 471 and 885 flops) shift exactly on the final netlist | s10 | 57f2242 |
-| Memory BIST | all 13 macros through the ring on the final netlist | passes, and finds the stuck cells planted in three macros | s10 | 57f2242 |
-| Resets | no control output unknown after reset; resets at minimum length | four-state check passes; reset sweeps pass in the bench | s10 | 57f2242 |
-| Power | for IR and current density | 75.05 mW over the workload's encode burst (typical corner) | s10 | 57f2242 |
+| Logic cells | about 33,000, NUM_CAND 12 to 20 | 33,760 at NUM_CAND 12 (+2.3%), the smallest legal size | s11 | 75bf01e |
+| Setup, slow corner | no negative slack | +0.170 ns (func, capture and mbist), recovery +0.378 ns | s11 | 75bf01e |
+| Hold | no negative slack | +0.041 ns at the fast corner, an estimate on the SRAMs' -55 C view | s11 | 75bf01e |
+| Segment spacing | at most 1,700 core cycles | 1,652 in the workload run (goal) | s11 | 75bf01e |
+| Die | at most 9,680,000 um2 (goal) | 9,560,711 um2, 3,092.04 um square | s11 | 75bf01e |
+| Utilization | 53%, square core | 53.93%, core 2,328.48 um square (checks on the final database) | s11 | 75bf01e |
+| Insertion delay | 3.5 ns pad to flop | core_clk 2.835 ns, sys_clk 2.040 ns, vid_clk 1.762 ns at the slow corner | s11 | 75bf01e |
+| Core clock trunk | twice minimum width | 0 of 2,786 segments narrow, the pins of all 194 trunk nets joined | s11 | 75bf01e |
+| Routing | signals and clocks on Metal1 to Metal5, no DRC | no open, no marker; `make check-routing` passes; sign-off's top_layer open (below) | s11 | 75bf01e |
+| Antennas | none | none in sign-off, and no marker from a stricter copy of the kit's deck | s11 | 75bf01e |
+| DRC, LVS | kit deck with density, no waiver | both pass, GDS with seal ring and fill | s11 | 75bf01e |
+| Electrical | limits of the libraries | slew, capacitance and fanout pass in every mode and corner; clock slew 114 ps | s11 | 75bf01e |
+| IR drop | 2% per rail at 1.25 times the power | 0.66% on VSS at the workload's power against 1.6%, so 0.83% at 1.25 times (derived, drop scales with current) | s11 | 75bf01e |
+| Current density | under 60% of the LEF's DC limits at 1.25 times the power | worst 58.5% of the limit (97.5% of the 60% allowance), Metal1 of VDD | s11 | 75bf01e |
+| Scan | five chains, full scan | all five (2,275, 2,275, 2,274, 471 and 891 flops) shift exactly on the final netlist | s11 | 75bf01e |
+| Memory BIST | all 13 macros through the ring on the final netlist | passes, and finds the stuck cells planted in three macros | s11 | 75bf01e |
+| Resets | no control output unknown after reset; resets at minimum length | four-state check passes; reset sweeps pass in the bench | s11 | 75bf01e |
+| Power | for IR and current density | 75.29 mW over the workload's encode burst (typical corner) | s11 | 75bf01e |
 
 ## Open
 
-- **Layout of the mended RTL (run s11).** `make handoff THREADS=7` in a
-  clean clone of commit aca250f, from synthesis, has finished stage
-  5_8_eco with no routing marker, and on that stage's extraction the
-  only slew misses are the output pads' pins. The release of the mends
-  waits for the rest of the run and for its sign-off (runs/run_s11.rst).
 - **routing: top_layer (tool).** Sign-off counts the 48 port pins, which are
   the bond pads on TopMetal2, as nets above Metal5. Its own help says that
   ports count too, so no chip with a pad ring on TopMetal2 can pass the item.
   `make check-routing` (checks/routing_layers.py) stands in and passes: every
   signal and clock wire is on Metal1 to Metal5, and every port pin above
   Metal5 lies on a bond pad. It has failed the same way with signoff 1.6d on
-  every run of record since run v, and in the release run.
+  every run of record since run v, in the release 1.0 run and in run s11.
 
 Known weaknesses, each written down where it is measured:
 
 - The reset sweeps leave out the pairs that no ring-driven reset can reach and
   all three resets across the end of BIST (tb/README.rst, Reset sweeps).
 - The bench's runs took 67 to 86 s together on a machine shared with a
-  layout run, over the 40 s that sign-off aims at (tb/README.rst, Running).
+  layout run (72 s in the last CI run, 80 s in run s11's sign-off), over
+  the 40 s that sign-off aims at (tb/README.rst, Running).
 - Five mutants survive, within sign-off's bars (27 of 30 and 18 of 20 caught
-  on commit fc10ecc). One of them (110, bit 4 of the formatter's long_last
+  on commit fc10ecc and in run s11). One of them (110, bit 4 of the formatter's long_last
   stuck at 1) only makes the overflow reader's done later, which shows at the
   ports as idle cycles alone; the assertion that sees it is left out of
   mutant runs. The gap band that catches mutant 96 depends on a narrow window
@@ -95,12 +86,19 @@ Known weaknesses, each written down where it is measured:
 - The SRAM models' check of MEN around each BIST_EN edge judges only
   registered changes, so a delayed netlist simulation checks nothing there
   (tb/README.rst, SRAM models).
+- Current density passes with 2.5% of its allowance to spare in run s11
+  (65.8% of it was used in run s10). The worst Metal1 points of VDD and
+  VSS lie at sg13g2_buf_8 cells, one of them where two buffers that the
+  ECO passes add for slew and capacitance abut (doc/results.rst, Current
+  density).
 - The output pads drive the 10 pF board load above their Liberty's
   capacitance limit (signoff/venc_chip.toml, `[[timing.macro_pin]]`).
-- core_clk insertion spreads 1.78 ns at the slow corner, an accident of two
-  CTS trees of unequal depth, not a planned skew (runs/cts.rst).
-- The last ECO pass leaves 652 drivers with edges over 0.8 ns whose setup
-  slack is 1.0 ns or more (runs/route.rst, Weak drivers on critical paths).
+- core_clk insertion spreads 1.74 ns at the slow corner in run s11 (1.78 ns
+  in run s10), an accident of two CTS trees of unequal depth, not a planned
+  skew (runs/cts.rst).
+- The last ECO pass leaves 648 drivers with edges over 0.8 ns whose setup
+  slack is 1.0 ns or more in run s11 (runs/signoff_s11/weak_drivers.txt;
+  runs/route.rst, Weak drivers on critical paths).
 
 ## Running it
 
