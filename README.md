@@ -70,9 +70,9 @@ Known weaknesses, each written down where it is measured:
 
 - The reset sweeps leave out the pairs that no ring-driven reset can reach and
   all three resets across the end of BIST (tb/README.rst, Reset sweeps).
-- The bench's runs took 67 to 86 s together on a machine shared with a
-  layout run (72 s in the last CI run, 80 s in run s11's sign-off), over
-  the 40 s that sign-off aims at (tb/README.rst, Running).
+- The bench's runs took 65 to 86 s together (65 s in the last CI run, 80 s
+  in run s11's sign-off), over the 40 s that sign-off aims at
+  (tb/README.rst, Running).
 - Five mutants survive, within sign-off's bars (27 of 30 and 18 of 20 caught
   on commit fc10ecc and in run s11). One of them (110, bit 4 of the formatter's long_last
   stuck at 1) only makes the overflow reader's done later, which shows at the
@@ -115,8 +115,8 @@ It checks the reference model and its generated cases, runs
 `signoff run signoff/venc_chip.toml --only lock,design,bench,coverage,mutants`,
 then the flow through placement with its checks and `signoff run --early`,
 and the scan shift and reset simulations on the placed netlist. It passed
-on commit 7fb7207 in a clean clone with an empty HOME, at 7 threads beside a
-layout run of 7 more, in 42 minutes.
+on commit 0a8e3c7 in a clean clone with an empty HOME, at 8 threads with no
+other run on the machine, in 34 minutes.
 
 | Target | What it does |
 |---|---|
