@@ -64,8 +64,8 @@ area order 0 to 24, each area's unused bits taken from where its own code
 ends. Bits left after the overflow stream runs out are 0. The five sync
 blocks carry the same ID0 and ID2.
 
-A core reset completes the sync block in progress. At most one more byte of
-it follows the write edge, and the rest is 00. rst_n cuts the sync block in
+A core reset completes the sync block in progress. At most two more bytes of
+it follow the write edge, and the rest is 00. rst_n cuts the sync block in
 progress.
 
 Register ring
@@ -120,7 +120,7 @@ Bits       Node          Field         Type   Meaning, reset value
 60:56      u_packer      last_step     R      Step of the last segment packed, held snapshot
 61         u_packer      overrun       R      Sticky, a segment was dropped for want of a half
 63:62      u_packer      (zero)        R      0
-79:64      u_sb_fmt      sync_blocks   R      Sync blocks sent since the core reset, held at 0 while core_reset is set, wraps
+79:64      u_sb_fmt      sync_blocks   R      Sync blocks sent since the core reset, cleared on the first edge after the write edge that sets core_reset and held at 0 while it is set, wraps
 92:80      u_mbist       fail          R      Fail bit of each macro, see below
 93         u_mbist       fail_b        R      Port B of ofifo failed
 94         u_mbist       done          R      The last BIST run has ended (both parts), 0 after a run cut short
