@@ -618,6 +618,87 @@ module venc_tb;
         expect_value("overflow", r.overflow, 0);
         expect_value("band_drop", r.band_drop, 0);
         expect_value("code_error", r.code_error, 0);
+
+        check_band_drops();
+    endtask
+
+    // Field 0 again with core_clk at 12.8 ns (78.1 MHz). The band writer then
+    // completes a band of 1080i lines faster than the block former reads one, so
+    // a band that finds its buffer still held is dropped, while the video FIFO,
+    // read at one word a core cycle, keeps up with the 74.25 MHz words. Band 2
+    // is dropped, and band 3 then arrives only if the drop left the alternation
+    // where it was: the other buffer still holds band 1 when band 3 starts.
+    localparam real DROP_PERIOD = 12.8;
+
+    task automatic check_band_drops();
+        ring_t r;
+        int from;
+        int first;
+        int field_blocks;
+        int bands;
+        int block;
+        int previous;
+        int dropped;
+        int last_count;
+        realtime quiet_ns;
+        int counts [int];
+
+        first = first_block_of_field(0);
+        field_blocks = blocks_of_field(0);
+        bands = field_blocks / BAND_BLOCKS;
+        from = monitor.rx_block.size();
+        core_period = DROP_PERIOD;
+        note($sformatf("core_clk period %0.1f ns, field 0 again", core_period));
+        video.play(0, video.field_first[0] + video.field_active[0] + 1);
+
+        // Until the last block of the field arrives, or the bus stays idle once
+        // the video has ended
+        last_count = from;
+        quiet_ns = 0.0;
+        while (monitor.rx_block.size() == from || monitor.rx_block[monitor.rx_block.size() - 1] != first + field_blocks - 1) begin
+            #(10.0e3);
+            quiet_ns = monitor.rx_block.size() == last_count && video.playlist.size() == 0 ? quiet_ns + 10.0e3 : 0.0;
+            last_count = monitor.rx_block.size();
+            if (quiet_ns > 300.0e3) begin
+                complain("the bus has been idle for 300 us and the last block of field 0 has not arrived at 12.8 ns");
+                break;
+            end
+        end
+
+        // Each band whole or dropped, in order, the first and the last whole
+        previous = -1;
+        for (int n = from; n < monitor.rx_block.size(); n++) begin
+            block = monitor.rx_block[n];
+            if (block < 0 || monitor.rx_filled[n] || monitor.field_of(block) != 0) begin
+                complain($sformatf("arrival %0d at 12.8 ns is not a whole sync block of field 0", n - from));
+                continue;
+            end
+            if (block <= previous)
+                complain($sformatf("%s arrived after %s at 12.8 ns", monitor.name_of(block), monitor.name_of(previous)));
+            previous = block;
+            counts[monitor.band_of(block)]++;
+        end
+        dropped = 0;
+        for (int band = 0; band < bands; band++) begin
+            if (!counts.exists(band)) begin
+                dropped++;
+                note($sformatf("band %0d of field 0 dropped at 12.8 ns", band));
+            end else if (counts[band] != BAND_BLOCKS) begin
+                complain($sformatf("band %0d of field 0 arrived with %0d sync blocks at 12.8 ns", band, counts[band]));
+            end
+        end
+        if (dropped == 0)
+            complain("no band of field 0 was dropped at 12.8 ns");
+        check_arrival(from, first, BAND_BLOCKS, 0, "band 0 at 12.8 ns");
+        check_arrival(monitor.rx_block.size() - BAND_BLOCKS, first + field_blocks - BAND_BLOCKS, BAND_BLOCKS, 0,
+                      $sformatf("band %0d at 12.8 ns", bands - 1));
+
+        ring.read(r);
+        note($sformatf("ring: %s", ring_text(r)));
+        expect_value("band_drop at 12.8 ns", r.band_drop, 1);
+        expect_value("overflow at 12.8 ns", r.overflow, 0);
+        expect_value("code_error at 12.8 ns", r.code_error, 0);
+        expect_value("locked at 12.8 ns", r.locked, 1);
     endtask
 
     // Check the ring after a reset of the video domain

@@ -79,6 +79,9 @@ Known weaknesses, each written down where it is measured:
   ports as idle cycles alone; the assertion that sees it is left out of
   mutant runs. The gap band that catches mutant 96 depends on a narrow window
   of fetch timing (tb/README.rst, rate run).
+- The sysstop run drops a band in mid-field with core_clk at 12.8 ns. It does
+  so only for periods of 12.2 to 13.5 ns at seed 5, the only seed tried
+  across that range (tb/README.rst, Runs).
 - The bench cuts a BIST run short at one point in each part of the march. A
   release of core_reset within the two cycles of STATE_PRE in u_mbist or
   u_mbist_b cannot be made from the ring, and those branches are not
